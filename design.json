@@ -29,11 +29,24 @@
   "bench": {
     "top": "ps_framer_tb",
     "files": ["model/psf_model_pkg.sv", "tb/ps_framer_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
-    "seconds": 40,
+    "seconds": 6,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=edges",
+      "+test=sync",
+      "+test=length",
+      "+test=underflow",
+      "+test=host_reset",
+      "+test=core_reset",
+      "+test=reset_sweep +series=pointer",
+      "+test=reset_sweep +series=handshake_host_first",
+      "+test=reset_sweep +series=handshake_core_first",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/psf_model_pkg.sv",

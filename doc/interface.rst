@@ -194,8 +194,8 @@ Beats
 -----
 
 A beat is transferred on a rising edge of host_clk where s_axis_tvalid and
-s_axis_tready are both high. s_axis_tready comes from a register and does not
-depend on s_axis_tvalid in the same cycle. A beat carries 20 symbol slots,
+s_axis_tready are both high. s_axis_tready comes from a register, gated only by
+the host reset, and does not depend on s_axis_tvalid in the same cycle. A beat carries 20 symbol slots,
 slot i in ``s_axis_tdata[12i+11:12i]``. Bits ``[255:240]`` hold the packet
 header on the first beat of a packet and are ignored on other beats.
 
@@ -294,9 +294,11 @@ opens (see `Configuration changes`_).
 Events and ready
 ----------------
 
-Each event pulse is high for one host_clk cycle, between 1 and 4 cycles after
-the edge that transfers the deciding beat. Two events of one bit are at least
-one cycle apart, so every pulse can be counted.
+Each event sets its bit high for exactly one host_clk cycle, between 1 and 4
+cycles after the edge that transfers the deciding beat. Events of one bit in
+consecutive cycles keep the bit high for one cycle each, so the number of
+events is the number of cycles in which the bit is high. The same rule holds
+for ``stat_core_event``.
 
 s_axis_tready is low while host reset is asserted, from a flush request until
 the flush ends, while the frame buffer is full, and for a few cycles while the
@@ -304,7 +306,10 @@ framer writes pad symbols or loads a configuration. Beats that arrive after a
 reset or a flush are discarded, with s_axis_tready high and no event, up to
 the first beat with tuser high.
 
-A beat with tuser low outside a packet is discarded without an event.
+A beat with tuser high always starts a new packet, also while the rest of a
+rejected or overlong packet is being discarded. A beat with tuser low outside a
+packet is discarded without an event. Completing a short block takes one cycle
+for every 20 pad symbols, which error-free streams never spend.
 
 Frames and superframes
 ======================
@@ -429,10 +434,10 @@ configuration when a configuration packet was applied when it opened, or when
 it is the first superframe after a flush. The timing block can then change its
 sync spacing to the new L.
 
-A superframe's first frame is in the buffer no later than 200 host_clk cycles
-after the host accepts the beat that fills the frame's last position, or, for
-a frame completed with pad labels, the header beat of the block that opens the
-next frame. It is seen by the core, and the core is armed, no later than 32
+While the frame buffer has room for it, a superframe's first frame is in the
+buffer no later than 200 host_clk cycles after the host accepts the beat that
+fills the frame's last position, or, for a frame completed with pad labels,
+the header beat of the block that opens the next frame. It is seen by the core, and the core is armed, no later than 32
 core_clk cycles after that.
 
 Output cycles
@@ -488,7 +493,7 @@ clocks run. A second cause that arrives while a flush runs joins it.
      - Core side
    * - host_rst_n asserted
      - Active and pending configurations return to the defaults, event and
-       parser state clear, s_axis_tready low from the first host_clk edge
+       parser state clear, s_axis_tready low as soon as host_rst_n falls
      - The running superframe is cut within 16 core_clk cycles after
        host_rst_n falls, with no event
    * - core_rst_n asserted
@@ -498,6 +503,12 @@ clocks run. A second cause that arrives while a flush runs joins it.
    * - Underflow
      - Active and pending configurations are kept
      - As in `Underflow`_
+
+After an underflow, s_axis_tready falls within 16 host_clk cycles of the
+event. Beats accepted between the event and that fall are lost with the flush,
+and whether a configuration packet among them takes effect is not defined, so
+a host that must know stops sending at the event. A superframe honoured inside
+the 16-cycle window of a host reset's cut is cut within that window too.
 
 A pending configuration that survives a flush becomes active for the first
 superframe after it. Every cycle before a cut is correct, no word of the
@@ -511,6 +522,10 @@ Each reset is asserted asynchronously and released synchronously inside the
 block. A reset must be held low for at least 4 rising edges of its own clock,
 with that clock running. The other clock must run for the flush that follows.
 The resets may be asserted alone or together, in any order and at any time.
+Inside the block a reset ends at the second rising edge of its clock after its
+pin rises. A sync sampled before the core's reset ends is ignored without an
+event, and s_axis_tvalid is a don't-care while the host reset is asserted,
+since no beat is transferred then.
 
 .. list-table::
    :header-rows: 1

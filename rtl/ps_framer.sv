@@ -1,6 +1,6 @@
 // Probabilistic-shaping superframe framer for one digital subcarrier.
 module ps_framer #(
-  parameter int GATHER_WINDOW = 48
+  parameter int GATHER_WINDOW = 40
 ) (
   // WEST: ingress from the FEC encoder
   input  logic         host_clk,

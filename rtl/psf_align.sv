@@ -1,6 +1,6 @@
 // Superframe alignment loop: sync decision, pilot and tail schedule, window offset and gather pattern.
 module psf_align #(
-  parameter int GATHER_WINDOW = 48
+  parameter int GATHER_WINDOW = 40
 ) (
   input  logic         core_clk,
   input  logic         core_rst_sync_n,

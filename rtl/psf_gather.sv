@@ -1,6 +1,6 @@
 // Staging window of data symbols and the two-stage gather network that fills the 16 output slots.
 module psf_gather #(
-  parameter int GATHER_WINDOW = 48
+  parameter int GATHER_WINDOW = 40
 ) (
   input  logic         core_clk,
   input  logic         core_rst_sync_n,

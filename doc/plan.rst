@@ -1,0 +1,283 @@
+=============
+ps_framer plan
+=============
+
+The framer sits between the FEC encoder on the west and the transmit filter on
+the east, one copy per digital subcarrier. It takes shaped labels from the
+distribution matcher on host_clk, packs them into FEC frames in a two-clock
+frame buffer of twelve register-file macros, and sends 16 symbols every
+core_clk cycle, with pilots and the superframe start, at 16 GBd. The behaviour
+at the ports is in ``interface.rst``. This document gives the structure, the
+clocking, the floorplan and the budgets behind them.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Job
+   * - ``u_ingress``
+     - psf_ingress
+     - host
+     - Skid register at the west pins, header decode, configuration checks and
+       L, block length against tlast, discard until tuser
+   * - ``u_compactor``
+     - psf_compactor
+     - host
+     - Active and pending configuration, running offset in the 32-symbol word,
+       rotator onto a two-word accumulator, frame-end pad runs, frame and
+       superframe counts, descriptors
+   * - ``u_frame_buffer``
+     - psf_frame_buffer
+     - both
+     - Twelve macros, negative-edge launch registers, bank multiplexer, Gray
+       pointers, descriptor queue, read-side superframe count and arming
+   * - ``u_flush_host``, ``u_flush_core``
+     - psf_flush_host, psf_flush_core
+     - host, core
+     - The flush handshake
+   * - ``u_read_ahead``
+     - psf_read_ahead
+     - core
+     - Queue of whole words after the capture register, reads on credit,
+       half-words to the window
+   * - ``u_align``
+     - psf_align
+     - core
+     - Sync decision, running window offset, pilot phase, data count, tail
+       mask, gather pattern, events
+   * - ``u_pilot_prbs``
+     - psf_pilot_prbs
+     - core
+     - PRBS-15 for the pilot signs, 0, 4 or 8 bits a cycle
+   * - ``u_gather``
+     - psf_gather
+     - core
+     - Staging window of ``GATHER_WINDOW`` symbols and the 16-slot gather
+       network
+   * - ``u_egress``
+     - psf_egress
+     - core
+     - Output registers at the east pins
+
+The wrappers psf_sram_128x64, psf_clock_gate, psf_sync_bit, psf_reset_sync and
+psf_clock_mux hold every macro, clock gate, synchronizer, reset synchronizer
+and clock multiplexer.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Sinks
+     - Uncertainty (setup, hold)
+   * - core_clk
+     - transmit PLL, east edge
+     - 1.000 ns
+     - core flops, 12 macro rclk pins
+     - 30 ps, 8 ps
+   * - host_clk
+     - client PLL, west edge
+     - 1.111 ns
+     - host flops, 12 macro wclk pins
+     - 27 ps, 8 ps
+   * - scan_clk
+     - tester, south edge
+     - 10 ns
+     - every flop in shift, through both clock multiplexers
+     - 30 ps, 8 ps
+
+host_clk and core_clk are asynchronous. In the functional mode scan_mode and
+scan_en are low and scan_clk is not defined. In the shift mode scan_mode and
+scan_en are high, both clock multiplexers pass scan_clk, and only scan_clk is
+defined. Timing is signed off at SS (0.63 V, 100 C) for setup and hold and at
+TT and FF for hold, with 5% OCV on cells and nets and 10% on the macros, which
+have a typical view only. Figures that rest on that view are estimates.
+
+The flow times one merged constraint set in which scan_mode and scan_en are
+free, so that shift paths through the clock gates get hold repair. The
+sign-off constraints of each mode fix them by case analysis.
+
+Duty cycle
+----------
+
+Both PLL clocks must have a duty cycle of 47% to 53%. Every macro input is
+launched on the falling edge, so the paths into and out of those registers
+have half a cycle. The worst deviation, 30 ps on core_clk and 33 ps on
+host_clk, is added as clock uncertainty on every rise-to-fall and
+fall-to-rise path, in the flow and at sign-off.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - Write pointer, 9-bit Gray
+     - host to core
+     - Nine two-stage synchronizers
+   * - Read pointer, 9-bit Gray
+     - core to host
+     - Nine two-stage synchronizers
+   * - Flush request and acknowledge
+     - host to core
+     - Two-stage synchronizers
+   * - Flush command
+     - core to host
+     - Two-stage synchronizer
+   * - Descriptor entries
+     - host to core
+     - Qualified: captured only when the synchronized write pointer has
+       published the superframe's first word
+
+Each crossing is bounded by set_max_delay -ignore_clock_latency of one core
+period with set_false_path -hold on the same paths. There are no clock groups
+between the two clocks.
+
+Frame buffer
+============
+
+The buffer holds 256 words of 384 bits, two whole frames. Bank b holds frames
+of parity b in macros 6b to 6b+5, and slice s of a bank holds word bits
+``[64s+63:64s]``. The write address is the write pointer's low seven bits and
+the bank is its bit 7. Every macro input comes from a negative-edge register
+beside the macro, so a macro input has half a cycle of setup and half a cycle
+of hold. The macro's 50 ps hold then needs no delay cells, at any corner.
+
+A read is issued in cycle t, its address is registered at edge t+1, launched
+at the falling edge, read by the macro at edge t+2 and captured after the bank
+multiplexer at edge t+3. The read-ahead queue issues a read only while its
+occupancy plus the reads in flight are below its depth of four words. The
+window takes one half-word (16 symbols) a cycle at most, so the queue drains
+at half a word a cycle, and three reads in flight keep it from running dry.
+
+Flush
+-----
+
+Either side can start a flush, so each side has a small state machine and the
+two exchange level signals through synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core state
+     - Output
+     - Leaves when
+   * - RUN
+     - command low
+     - underflow or host request: to HALT
+   * - HALT (after core reset too)
+     - command high
+     - at least 8 cycles in HALT, acknowledge high and write pointer 0: to
+       DRAIN, clearing the read pointer and read-side state
+   * - DRAIN
+     - command low
+     - acknowledge low: to RUN
+
+.. list-table::
+   :header-rows: 1
+
+   * - Host state
+     - Output
+     - Leaves when
+   * - REQUEST (after host reset)
+     - request high
+     - command high: to HALT
+   * - RUN
+     - ready for beats
+     - command high: to HALT
+   * - HALT, HALT2
+     - none
+     - clear the write pointer, descriptor index, compactor and parser: to ACK
+   * - ACK
+     - acknowledge high
+     - command low and read pointer 0: to RUN
+
+The write pointer, read pointer and descriptor entries have no reset. A reset
+of either side only starts the handshake, and each pointer is cleared by its
+owner once the other side has stopped. The core's eight-cycle hold rides out
+an acknowledge that is still high from an earlier flush. Clearing a Gray
+pointer changes several bits at once, but nothing reads it during the flush
+except the checks for zero, and its bits only fall.
+
+Superframe timing
+=================
+
+The sync register sits at the north pin. A sync sampled at edge n is decided
+at edge n+1, and its event or sf_config_start is registered at edge n+2. The
+first cycle of an honoured superframe is registered at the east pins at edge
+n+8. The early check counts core cycles from the honoured sync and compares
+with the running superframe's L, which the host computes once per
+configuration packet and carries in the descriptor.
+
+Supply and demand
+=================
+
+A superframe of N frames takes L core cycles, so a frame drains in ``L/N``
+ns. The host fills a frame with one cycle per beat, ``ceil(p/32) + 1`` cycles
+per run of p pad symbols and up to 24 cycles per configuration packet, at
+1.111 ns a cycle. ``scripts/supply_condition.py`` computes the budget and, for
+streams of equal blocks, the lengths that break it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - P
+     - N
+     - Host cycles per frame
+     - Failing block lengths
+     - Longest failing
+   * - 8
+     - 64
+     - 263.35
+     - 34
+     - 62
+   * - 16
+     - 64
+     - 245.79
+     - 49
+     - 83
+   * - 1024
+     - 1
+     - 231.32
+     - 75
+     - 141
+   * - 1024
+     - 64
+     - 230.66
+     - 76
+     - 141
+
+At the host's peak of one beat a cycle, 20 symbols every 1.111 ns is 18
+symbols a ns against a demand of at most 16, which leaves the margin that
+short blocks and pad runs eat.
+
+Hold budget
+===========
+
+Hold buffers must stay under 8% of standard-cell area in both modes at all
+three corners. The plan removes or bounds each source:
+
+- Flop to macro: the negative-edge launch gives every macro input half a
+  cycle of hold.
+- Crossings: no hold check in the functional mode. In the shift mode both
+  trees hang off scan_clk, so the residue is the insertion difference between
+  the trees, which are built to about the same delay.
+- Scan: each chain stays in one clock domain and is stitched by placement.
+  Negative-edge flops lead their chains.
+- Ports: sf_sync has a 0 ps minimum input delay and tx_* a -20 ps minimum
+  output delay, so their registers may need a few buffers.
+
+The RVT HB delay cells are allowed for hold repair, since they give the most
+delay for their area.
