@@ -39,7 +39,7 @@ column names the test or run that covers it and its state.
        travels in the superframe descriptor and the tail mask is computed a
        cycle ahead from the data count.
      - Unit bench ``tests/unit/core`` (last and first cycles for N = 1 and 64,
-       P = 8, 16, 1023, 1024). Top-level run ``test=tail``.
+       P = 8, 16, 1023, 1024). Top-level run ``test=edges``.
    * - DR-3
      - A host reset alone with the read pointer at 300 and the write pointer
        at 420. The host restarts at 0, the core sees 212 words and resends 92
@@ -57,8 +57,9 @@ column names the test or run that covers it and its state.
      - medium
      - ``interface.rst`` states the supply condition, and the underflow event,
        cut and recovery for a source that breaks it.
-     - Top-level run ``test=underflow`` (101-symbol blocks expect the event and
-       a clean restart; 142-symbol blocks expect none).
+     - Top-level runs ``test=underflow`` (101-symbol blocks expect the event
+       and a clean restart) and ``test=edges`` (142-symbol blocks at N = 64,
+       P = 1024 with no underflow allowed).
    * - DR-5
      - A host reset alone at beat 3 of a 205-beat block clears the length
        tracker, so beat 4's header field is decoded as a header.
@@ -97,7 +98,7 @@ column names the test or run that covers it and its state.
        A host reset only raises the flush request, and the host clears them
        after the core has stopped.
      - Unit bench ``tests/unit/frame_buffer`` (the case as stated). Top-level
-       run ``test=reset_min``.
+       run ``test=reset_sweep``.
    * - R2-2
      - Every macro input has half a cycle on each side of its negative-edge
        register. At a 45% duty cycle a rise-to-fall path loses 50 ps, which
@@ -134,4 +135,4 @@ column names the test or run that covers it and its state.
      - An overlong block is cut at its declared length, a short one is
        completed with the pad label, a tuser beat mid-block ends it the same
        way, and each raises one event.
-     - Top-level run ``test=length_errors``. Unit bench ``tests/unit/host``.
+     - Top-level run ``test=length``. Unit bench ``tests/unit/host``.
