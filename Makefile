@@ -1,0 +1,7 @@
+.DEFAULT_GOAL := detail_place
+
+include flow/flow.mk
+-include tb/tb.mk
+-include flow/backend.mk
+-include tests/tests.mk
+-include scripts/checks.mk

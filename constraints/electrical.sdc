@@ -1,0 +1,3 @@
+# Every port faces an abutting block over a short net.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]

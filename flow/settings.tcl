@@ -1,0 +1,117 @@
+# LIBRARIES
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set vt_list {LVT RVT SLVT}
+set vt_suffix {LVT L RVT R SLVT SL}
+
+set lib_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+foreach {corner tag} {ss SS tt TT ff FF} {
+  set liberty($corner) {}
+  foreach vt $vt_list {
+    dict for {group date} $lib_dates {
+      lappend liberty($corner) {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib*]
+    }
+  }
+}
+
+# The macro ships one typical view, which every corner reads with a 10% derate.
+set macro_master fakeregfile_128x64
+set macro_liberty $lib_dir/$macro_master.lib
+set macro_lef $platform_dir/lef/$macro_master.lef
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vt_list {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_[dict get $vt_suffix $vt]_1x_220121a.lef
+}
+
+# SYNTHESIS
+set synth_clock_period 1000
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set synth_tie_high {TIEHIx1_ASAP7_75t_L H}
+set synth_tie_low {TIELOx1_ASAP7_75t_L L}
+set synth_buffer {BUFx2_ASAP7_75t_L A Y}
+set slvt_share_max 0.35
+
+# FLOORPLAN
+set core_utilization 0.52
+set core_aspect 4.0
+set core_margin 2.16
+set site_name asap7sc7p5t
+set macro_halo_pin_side 2.16
+set macro_halo_end 1.08
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Ports by edge, matched as glob patterns; span is the fraction of the edge they use.
+set pin_edges {
+  west  {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser s_axis_tready host_clk host_rst_n}
+  east  {tx_data* tx_valid tx_sof core_clk core_rst_n}
+  north {sf_sync sf_config_start}
+  south {stat_host_event* scan_in* scan_clk scan_mode scan_en scan_out* stat_core_event*}
+}
+set pin_span {west 0.6 east 0.6 north 0.3 south 0.8}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.192 pitch 10.8 offset 2.0}
+set m6_m7_cut_pitch {0.08 0.08}
+
+# SCAN
+# The scan ports of the functional constraints follow this split of the eight chains.
+set scan_chain_domains {host host host host core core core core}
+set scan_flop_map {DFFHQN SDFH DFFLQN SDFL}
+set scan_exempt_master DFFASRHQN*
+
+# PLACEMENT
+set place_density 0.65
+set max_fanout 24
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set wns_target {core_clk -50 host_clk -55}
+set threads 4
+
+# CLOCK TREE
+set backend_threads 8
+set cts_buffers {BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+set clock_cell_swaps {AO22x2_ASAP7_75t_R AO22x2_ASAP7_75t_SL ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_SL}
+set cts_wire_layer M5
+set cts_cluster_size 20
+set cts_cluster_diameter 20
+set macro_clock_pins {wclk rclk}
+set clock_insertion_max 350
+set clock_skew_max 80
+
+# TIMING REPAIR AFTER THE TREE
+# Placement bars every *xp* cell; hold repair alone may use the RVT delay cells.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin 10
+set setup_margin 0
+set hold_area_share_max 0.08
+
+# GLOBAL ROUTE
+set route_layer_adjustment 0.25
+set route_congestion_iterations 100
+
+# DETAILED ROUTE
+set route_top_layer M7
+set route_end_iteration 64
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# FINAL
+set rcx_rules $platform_dir/rcx_patterns.rules
+set cell_gds {}
+foreach vt $vt_list {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_[dict get $vt_suffix $vt]_220121a.gds
+}
+set klayout_technology $platform_dir/KLayout/asap7.lyt
+# The register-file macro ships a LEF and no layout, so its cell stays empty in the GDS.
+set gds_allow_empty {fakeregfile_.*}
