@@ -281,3 +281,60 @@ three corners. The plan removes or bounds each source:
 
 The RVT HB delay cells are allowed for hold repair, since they give the most
 delay for their area.
+
+Size
+====
+
+The first synthesis of the full design counted cells by unit at three window
+sizes, with the flow's own synthesis (``make synth GATHER_WINDOW=W``). The
+counts are before flattening, so the totals of the flat netlist, which adds
+buffers and ties, are a little higher.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - W = 40
+     - W = 48
+     - W = 64
+   * - u_gather
+     - 17,216
+     - 18,278
+     - 23,844
+   * - u_compactor
+     - 11,604
+     - 11,604
+     - 11,604
+   * - u_read_ahead
+     - 5,572
+     - 5,572
+     - 5,572
+   * - u_ingress
+     - 5,474
+     - 5,441
+     - 5,696
+   * - u_frame_buffer (12 macros aside)
+     - 4,503
+     - 4,503
+     - 4,503
+   * - u_align
+     - 1,806
+     - 1,695
+     - 1,630
+   * - u_egress
+     - 624
+     - 624
+     - 624
+   * - u_pilot_prbs
+     - 124
+     - 124
+     - 124
+   * - Flat netlist
+     - 49,276
+     - 51,041
+     - 57,218
+
+The planned size is 48,000 cells, and a window of 40 comes nearest to it, so
+``GATHER_WINDOW`` is 40. Throughput does not depend on the window, since the
+half-word refill keeps 16 symbols a cycle for any window of 32 or more. The
+ingress varies with the window only through synthesis noise.

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Usage: scripts/ci_test.sh
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -15 "$log"
+  fi
+}
+
+# UNIT BENCHES
+step unit_host bash tests/unit/host/run.sh
+step unit_core bash tests/unit/core/run.sh
+step unit_frame_buffer bash tests/unit/frame_buffer/run.sh build/ci/unit_frame_buffer
+
+# FOUR-STATE CHECK AND ITS BAD INPUT
+step xprop scripts/xprop.sh
+step xprop_selftest bash -c '! scripts/xprop.sh tests/cases/xprop/psf_egress.sv'
+
+# SIGN-OFF ON THE SOURCES
+step signoff_function signoff run signoff/ps_framer.toml --only lock,design,bench,mutants --out build/ci/signoff_function
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step flow_place make place
+step signoff_early make early
+step check_floorplan make check-floorplan
+step check_floorplan_selftest make check-floorplan-selftest
+
+echo
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

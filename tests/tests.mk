@@ -1,0 +1,7 @@
+.PHONY: test xprop
+
+test:
+	scripts/ci_test.sh
+
+xprop:
+	scripts/xprop.sh
