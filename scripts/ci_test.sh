@@ -34,7 +34,7 @@ step xprop scripts/xprop.sh
 step xprop_selftest bash -c '! scripts/xprop.sh tests/cases/xprop/psf_egress.sv'
 
 # SIGN-OFF ON THE SOURCES
-step signoff_function signoff run signoff/ps_framer.toml --only lock,design,bench,mutants --out build/ci/signoff_function
+step signoff_function signoff run signoff/ps_framer.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow_place make place
