@@ -1,0 +1,55 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is at SS with
+placement parasitics and ideal clocks unless the stage says otherwise. Hold,
+overflow and DRC columns stay empty until a clock tree and routing exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Window
+     - Stage reached
+     - WNS core / host (ps)
+     - TNS core / host (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - trial-synthesis
+     - 53b8461
+     - 40, 48, 64
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 5,746 / 5,922 / 6,568
+     - ``trial_synthesis.rst``
+   * - place-w48
+     - 53b8461 (RTL)
+     - 48
+     - detailed placement
+     - +0.9 / +97.8
+     - 0 / 0
+     -
+     -
+     -
+     - 6,640
+     - ``placement.rst``
+   * - place-w40
+     - cb95d5f
+     - 40
+     - detailed placement
+     - +41.4 / +115.6
+     - 0 / 0
+     -
+     -
+     -
+     - 6,438
+     - ``placement.rst``

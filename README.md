@@ -1,0 +1,103 @@
+# ps_framer
+
+`ps_framer` is the probabilistic-shaping superframe framer for one digital
+subcarrier of a coherent transmit DSP, in ASAP7. It takes shaped 12-bit labels
+from the distribution matcher as 256-bit AXI4-Stream beats on host_clk
+(900 MHz), packs them into 4,096-symbol FEC frames in a two-clock frame buffer
+of twelve 128x64 register-file macros, and sends 16 symbols every core_clk
+cycle (1.0 GHz) to the transmit filter, with QPSK pilots from a PRBS and the
+superframe start flagged. A scan shift mode runs every flop from scan_clk.
+
+<img src="doc/images/placed.png" alt="Placed design" width="120">
+
+The picture is the placed design (`make picture`, run place-w40): host logic
+on the west, the macro spine in the middle, core logic and the gather network
+on the east.
+
+## Status
+
+The block is not signed off. The RTL, testbench, constraints and the flow
+through detailed placement are complete. Clock tree, routing, GDS and the full
+sign-off run are the next work, and the RTL is not frozen yet.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Throughput | 16 symbols per core cycle | 16.0 | `signoff --only bench`, run `test=workload`, commit ad86404 |
+| Cells | about 48,000 | 49,276 (window 40) | synthesis, run trial-synthesis |
+| Utilization at synthesis | 52% | 52.0% | floorplan, run place-w40 |
+| Outline | 4:1 strip, long edges west and east | core 66.474 x 265.950 um, die 70.794 x 270.270 um | run place-w40 |
+| Setup, core_clk at SS | 0 ps slack at sign-off | +41.4 ps at placement, ideal clocks | run place-w40 |
+| Setup, host_clk at SS | 0 ps slack at sign-off | +115.6 ps at placement, ideal clocks | run place-w40 |
+| SLVT share | at most 35% | 7.2% | run place-w40 |
+| Hold buffers | under 8% of cell area, both modes, SS/TT/FF | not measured (no clock tree yet) | |
+| Clock skew, insertion | 80 ps, 350 ps per domain, macro pins included | not measured | |
+| Static IR drop | 2% per rail | not measured | |
+| Coverage | 90% lines and branches | passes | `signoff --only coverage`, commit ad86404 |
+| Mutants | 26 of 30, 14 of 20 in control | passes, 2 survivors | `signoff --only mutants`, commit ad86404 |
+
+The locked limits plan 96,000 cells, where the requirements plan about 48,000.
+The sign-off size check only allows up to 1.5 times the planned count, so the
+locked figure is looser than the requirements and no check fails on it. The
+documents use 48,000.
+
+## Tools
+
+The flow uses the tools installed on the machine, each in place: Yosys (with
+its built-in `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog and
+KLayout, with the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The
+project's sign-off is the machine's `signoff` command, configured in
+`signoff/ps_framer.toml` with the locked limits `signoff/ps_framer.limits.toml`.
+Only SIGNOFF PASS is signed off.
+
+## Test
+
+```
+make test
+```
+
+This runs the three unit benches (`tests/unit/`), the four-state check of the
+control outputs after reset and its bad input, `signoff run --only
+lock,design,bench,coverage,mutants`, the flow through global placement,
+signoff's early run on the placed database, and the floorplan check with its
+self-test. It ends with a passed and failed count and takes about 25 minutes.
+
+## Build
+
+| Target | Does |
+|---|---|
+| `make synth` | Yosys synthesis, cell count by unit in `build/flow/reports/` |
+| `make floorplan`, `pdn`, `scan` | strip outline and macro spine, power grid, scan flops |
+| `make place`, `detail_place` | global placement with chain stitching, detailed placement |
+| `make picture` | the layout picture |
+| `make early` | signoff's early run on the placed database |
+| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan, layers |
+| `make bench-local` | the top-level bench on Verilator, every run |
+| `make xprop` | the four-state check |
+
+A stage is redone when the content of its inputs changes. `build/` may be a
+link to a folder outside the checkout.
+
+## Layout of the repository
+
+| Folder | Holds |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | the reference model |
+| `tb/` | the top-level testbench, `tb/pending` |
+| `tests/` | unit benches, the four-state bench, bad inputs of the checks (`tests/cases/`) |
+| `sim/` | the macro's simulation model and small models of three kit cells |
+| `constraints/` | SDC by mode, clock and interface |
+| `flow/` | the stage scripts and settings |
+| `scripts/` | the project's own checks and the CI test command |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `doc/` | plan, interface, design review |
+| `runs/` | the run table and a record of each run that decided something |
+
+## Known weaknesses
+
+- Two mutants survive the bench. A read enable stuck high on one macro changes
+  only power. A head-word look-ahead stuck at "not available" halves the read
+  rate for one cycle after each read, which the four-word read-ahead hides at
+  every legal rate. Neither shows at the ports in a short run.
+- The host event pulses of one bit in consecutive cycles merge into a longer
+  high, one cycle per event (see `doc/interface.rst`).
