@@ -263,6 +263,88 @@ At the host's peak of one beat a cycle, 20 symbols every 1.111 ns is 18
 symbols a ns against a demand of at most 16, which leaves the margin that
 short blocks and pad runs eat.
 
+Floorplan
+=========
+
+The outline comes from the synthesized area. At a window of 40 the cells take
+5,814.5 um2 and the twelve macros 3,370.8 um2, so a core at 52% utilization
+needs 17,664 um2. As a 4:1 strip with its long edges west and east that is a
+core of 66.474 x 265.950 um on the row and site grid, inside a die of 70.794 x
+270.270 um with a 2.16 um margin. The flow computes these figures from the
+netlist, so they follow the RTL.
+
+The macros form a spine of two columns of six on the core's vertical centre
+line. Bank 0 is placed R0 with its pins facing west and bank 1 MY with its
+pins facing east, and slice s of both banks is at the same height, slices 0 to
+5 from south to north. The spine is 201.6 um tall and 16.72 um wide, centred,
+which leaves 32.2 um of full-width rows at each end. A 2.16 um keep-out on the
+pin sides gives the 211 pin escapes of each macro room, and 1.08 um at the
+ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Width
+     - Holds
+   * - West
+     - about 22.7 um
+     - ingress at mid-height by the west pins, compactor, write launch registers
+       along the spine
+   * - Spine
+     - 16.72 um plus keep-outs
+     - twelve macros, bank 1 write data and bank 0 read data crossing on M5 and
+       M6 over the macros
+   * - East
+     - about 22.7 um
+     - read launch registers and bank multiplexer by the spine, read-ahead,
+       gather network, alignment loop, egress registers by the east pins
+   * - North and south ends
+     - 32.2 um
+     - full-width rows: sf_sync register and the alignment loop's ends, scan
+       and status logic
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span
+   * - West
+     - ``s_axis_*``, host_clk, host_rst_n
+     - 262
+     - 60% of 265.95 um, about 0.61 um a pin on M4
+   * - East
+     - ``tx_*``, core_clk, core_rst_n
+     - 196
+     - 60% of 265.95 um, about 0.81 um a pin on M4
+   * - North
+     - sf_sync, sf_config_start
+     - 2
+     - middle 30%
+   * - South
+     - scan and status ports
+     - 23
+     - middle 80%
+
+The power grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
+0.288 um at a 5.4 um pitch across the whole core, spine included, and M7
+straps of 0.544 um at a 10.8 um pitch as the block's supply pins. The macros'
+M4 rails drop onto the M5 straps that cross them.
+
+One-cycle loops
+===============
+
+The plan allows two loops that must close in one cycle, and both are short.
+The alignment loop keeps only the running window offset in its loop stage.
+Pilot slots, tail data and consumption are computed a cycle ahead, so the
+loop is an add of at most 16 and a wrap at the window size. The compactor's
+running offset within the 32-symbol word is a 5-bit add, and its frame-room
+check is one 13-bit subtract at block granularity. After placement at SS the
+worst core_clk path is not a loop but the read address across the spine
+(``runs/placement.rst``).
+
 Hold budget
 ===========
 
