@@ -74,3 +74,36 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["host_rst_n", "core_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["host_rst_n", "core_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the reset synchronizers are bypassed and the tester drives the resets straight from the pins"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+reason = "scan_mode is held for a whole test session and never changes during operation"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame_buffer.write_gray_q[*]_reg", "u_frame_buffer.read_gray_q[*]_reg"]
+reason = "Gray-coded frame buffer pointers, one bit changing per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame_buffer.u_flush_host.request_q_reg", "u_frame_buffer.u_flush_host.acknowledge_q_reg", "u_frame_buffer.u_flush_core.command_q_reg"]
+reason = "flush handshake levels, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frame_buffer.desc_entry_q[*][*]_reg"]
+reason = "a descriptor entry is written before its superframe's first word is published and is read only after the synchronized write pointer shows that word"
