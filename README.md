@@ -99,5 +99,13 @@ link to a folder outside the checkout.
   only power. A head-word look-ahead stuck at "not available" halves the read
   rate for one cycle after each read, which the four-word read-ahead hides at
   every legal rate. Neither shows at the ports in a short run.
+- Faults planted by hand in copies of the RTL showed four guards that no run
+  catches when removed: the flush's eight-cycle hold and its write-pointer and
+  read-pointer zero checks, and the flush and underflow terms of the sync
+  decision. The first three guard against synchronizers that resolve a cycle
+  apart, which the top-level bench's ideal synchronizers never do (the frame
+  buffer's unit bench has a skewed model, and it does not catch them either).
+  The last two are covered by other terms of the same decision in every
+  reachable case that the runs reach.
 - The host event pulses of one bit in consecutive cycles merge into a longer
   high, one cycle per event (see `doc/interface.rst`).
