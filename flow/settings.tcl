@@ -85,6 +85,12 @@ set cts_wire_layer M5
 set cts_cluster_size 20
 set cts_cluster_diameter 20
 set macro_clock_pins {wclk rclk}
+set cts_delay_buffer BUFx4_ASAP7_75t_SL
+set cts_macro_buffer BUFx24_ASAP7_75t_SL
+set cts_leaf_window 45
+set cts_balance_rounds 4
+set cts_match_window 30
+set cts_match_buffers 4
 set clock_insertion_max 350
 set clock_skew_max 80
 
@@ -96,15 +102,21 @@ set setup_margin 0
 set hold_area_share_max 0.08
 
 # GLOBAL ROUTE
-set route_layer_adjustment 0.25
+# Capacity held back for detailed routing, by layer. The bank buses cross the spine on M6, where
+# the straps already take a third of the tracks, and M4 carries the macro pins' escapes; at 0.25
+# there they overflowed by 1,600 in a strip 20 um wide over the spine.
+set route_layer_adjustments {M2-M3 0.25 M4-M5 0.1 M6-M7 0.0}
 set route_congestion_iterations 100
 
 # DETAILED ROUTE
-set route_top_layer M7
 set route_end_iteration 64
 
 # FILL
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler placer matches each gap to the threshold flavour of the cells beside it.
+set fill_cells {}
+foreach vt $vt_list {
+  lappend fill_cells FILLER_ASAP7_75t_[dict get $vt_suffix $vt] FILLERxp5_ASAP7_75t_[dict get $vt_suffix $vt]
+}
 
 # FINAL
 set rcx_rules $platform_dir/rcx_patterns.rules

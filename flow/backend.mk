@@ -1,0 +1,98 @@
+BACKEND_INPUTS := $(COMMON_INPUTS) flow/backend_report.tcl
+VIEW_DIR := $(FLOW_DIR)/views
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_CORES ?= 8
+CORNERS := ss tt ff
+MODES := func shift
+
+# Values of flow/settings.tcl for the KLayout steps, read by plain tclsh.
+tcl_setting = $(shell echo 'source flow/settings.tcl; puts [join [list $(1)]]' | tclsh)
+
+.PHONY: cts route final gds views layout_picture signoff
+
+# 6 CLOCK TREE
+cts: $(FLOW_DIR)/6_1_cts.odb
+$(HASH)/6_1_cts: FORCE | $(FLOW_DIR)/5_2_detail_place.odb
+	$(call input_hash,$@,$| flow/6_1_cts.tcl $(BACKEND_INPUTS))
+$(FLOW_DIR)/6_1_cts.odb: $(HASH)/6_1_cts
+	$(call run_stage,6_1_cts,$(OPENROAD) flow/6_1_cts.tcl)
+
+# 6 ROUTING
+route: $(FLOW_DIR)/6_3_detail_route.odb
+$(HASH)/6_2_global_route: FORCE | $(FLOW_DIR)/6_1_cts.odb
+	$(call input_hash,$@,$| flow/6_2_global_route.tcl $(BACKEND_INPUTS))
+$(FLOW_DIR)/6_2_global_route.odb: $(HASH)/6_2_global_route
+	$(call run_stage,6_2_global_route,$(OPENROAD) flow/6_2_global_route.tcl)
+
+$(HASH)/6_3_detail_route: FORCE | $(FLOW_DIR)/6_2_global_route.odb
+	$(call input_hash,$@,$| flow/6_3_detail_route.tcl $(BACKEND_INPUTS))
+$(FLOW_DIR)/6_3_detail_route.odb: $(HASH)/6_3_detail_route
+	$(call run_stage,6_3_detail_route,$(OPENROAD) flow/6_3_detail_route.tcl)
+
+# 6 FILL AND FINAL DATABASE
+final: $(FLOW_DIR)/6_final.odb
+$(HASH)/6_4_fill: FORCE | $(FLOW_DIR)/6_3_detail_route.odb
+	$(call input_hash,$@,$| flow/6_4_fill.tcl $(BACKEND_INPUTS))
+$(FLOW_DIR)/6_4_fill.odb: $(HASH)/6_4_fill
+	$(call run_stage,6_4_fill,$(OPENROAD) flow/6_4_fill.tcl)
+
+$(HASH)/6_5_final: FORCE | $(FLOW_DIR)/6_4_fill.odb
+	$(call input_hash,$@,$| flow/6_5_final.tcl $(BACKEND_INPUTS))
+$(FLOW_DIR)/6_final.odb: $(HASH)/6_5_final
+	$(call run_stage,6_5_final,$(OPENROAD) flow/6_5_final.tcl)
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb
+
+# GDS
+gds: $(FLOW_DIR)/6_final.gds
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/stream.py flow/settings.tcl
+	$(call run_stage,6_6_gds,$(KLAYOUT) -zz -r flow/stream.py \
+	  -rd technology_file=$(call tcl_setting,$$klayout_technology) \
+	  -rd lef_files="$(call tcl_setting,$$tech_lef $$cell_lefs $$macro_lef)" \
+	  -rd gds_files="$(call tcl_setting,$$cell_gds)" \
+	  -rd allow_empty='$(call tcl_setting,$$gds_allow_empty)' \
+	  -rd design_name=ps_framer -rd def_file=$< -rd gds_file=$@)
+
+layout_picture: $(FLOW_DIR)/reports/routed.png
+$(FLOW_DIR)/reports/routed.png: $(FLOW_DIR)/6_final.gds flow/layout_picture.py
+	$(call run_stage,layout_picture,$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds_file=$< -rd image=$@)
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session with its corner alone.
+VIEWS := $(VIEW_DIR)/ps_framer.gds $(VIEW_DIR)/ps_framer.lef $(VIEW_DIR)/ps_framer.v \
+  $(foreach corner,$(CORNERS),$(VIEW_DIR)/ps_framer_$(corner).spef $(VIEW_DIR)/ps_framer_$(corner).lib) \
+  $(foreach mode,$(MODES),$(VIEW_DIR)/ps_framer_$(mode).sdc)
+views: $(VIEWS)
+
+$(VIEW_DIR)/ps_framer.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(VIEW_DIR)/ps_framer.v: $(FLOW_DIR)/6_final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEW_DIR)/ps_framer.lef: $(FLOW_DIR)/6_final.odb flow/views_abstract.tcl
+	$(call run_stage,views_abstract,$(OPENROAD) flow/views_abstract.tcl)
+
+# The kit has one set of extraction rules, so every corner's parasitics are the same file.
+$(VIEW_DIR)/ps_framer_%.spef: $(FLOW_DIR)/6_final.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEW_DIR)/ps_framer_%.sdc: $(FLOW_DIR)/6_final.spef flow/views_sdc.tcl $(COMMON_INPUTS)
+	$(call run_stage,views_sdc_$*,VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl)
+$(FLOW_DIR)/timing_model.sdc: $(VIEW_DIR)/ps_framer_func.sdc
+
+$(VIEW_DIR)/ps_framer_%.lib: $(FLOW_DIR)/timing_model.sdc $(VIEW_DIR)/ps_framer_%.spef flow/views_liberty.tcl
+	$(call run_stage,views_liberty_$*,VIEW_CORNER=$* $(OPENROAD) flow/views_liberty.tcl)
+
+# SIGN-OFF
+# Every part runs whatever came before it, and the verdicts are summed up at the end.
+signoff:
+	@flow=0; judged=0; own=0; \
+	$(MAKE) gds views layout_picture || flow=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || judged=1; \
+	$(MAKE) -k own-checks || own=1; \
+	echo "flow to GDS and views: $$([ $$flow = 0 ] && echo passed || echo FAILED)"; \
+	echo "signoff run: $$([ $$judged = 0 ] && echo passed || echo FAILED), report in $(SIGNOFF_OUT)"; \
+	echo "own checks: $$([ $$own = 0 ] && echo passed || echo FAILED)"; \
+	exit $$((flow + judged + own))
