@@ -53,3 +53,14 @@ overflow and DRC columns stay empty until a clock tree and routing exist.
      -
      - 6,438
      - ``placement.rst``
+   * - first-route
+     - 917cb73
+     - 40
+     - final, GDS
+     - -64.9 / -4.3 (flow, extracted)
+     - -1,503 / -4.3
+     - -27.1 at FF (core)
+     - 0
+     - 0
+     - 7,217
+     - ``first_route.rst``

@@ -1,0 +1,78 @@
+===========
+First route
+===========
+
+The first run through clock tree, routing, fill and GDS started from the
+detailed placement of the window-40 design (run place-w40) and ran stages
+6_1 to 6_5 of the flow. Sign-off then ran its timing, layout and logic groups
+on the final database. The database is routed and clean, but the clock trees
+grew once routed and the block is not signed off.
+
+Clock trees
+===========
+
+The trees are built and balanced with M5 wire resistance. At the tree stage
+both met their targets, and routing added over 100 ps to the late branches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock at SS
+     - After the tree (estimate)
+     - Global route
+     - Final, extracted
+   * - core_clk insertion / skew (ps)
+     - 350.7 / 65.8
+     - 429.5 / 139.5
+     - 448.9 / 154.5
+   * - host_clk insertion / skew (ps)
+     - 307.1 / 47.8
+     - 388.7 / 131.2
+     - 410.5 / 147.1
+
+The late branches are those that cross the spine to core registers placed
+west of it, and the compactor's gated leaves in the west band. The early
+branches barely moved, so the skew grew with the insertion. Hold repair at
+global route then raised the hold buffers from 3,205 (4.7% of cell area) to
+5,327 (7.53%), near the 8% limit.
+
+Sign-off on the final database
+==============================
+
+.. code-block:: text
+
+   FAIL  slack     setup/func/SS: -0.079244 ns, scan_in[2] to
+                   u_frame_buffer.gen_slice[0].write_launch_data_q[6]_reg/SI; 61 of 17166 endpoints miss
+                   hold/func/FF: -0.027074 ns; 69 of 17143 endpoints miss
+                   output_setup/shift/SS: -3.3514 ns, host_rst_n to s_axis_tready
+                   hold/shift/SS: -0.035665 ns, s_axis_tlast to u_ingress.beat_last_q_reg/D; 225 endpoints miss
+   FAIL  clocks    slew/func/TT: 111.69 ps (at most 60), u_gather.staged_symbols_q[139]_reg/CLK; 44 of 8098 pins over
+                   port_skew/func/SS/core_clk: 0.071943 ns (at most 0.05), sf_config_start_reg/CLK
+   FAIL  electrical  slew/func/SS: 287 pins over; worst u_gather.gen_group[3].entries_q[82]_reg/SI 0.5444 ns
+   FAIL  ir        drop/VDD: 2.0949 % (at most 2), 14.7 mV at clkmacro8836 (46.872, 200.61)
+   PASS  placement, size, structure, grid, macros, equiv, crossings, rtl, routing, power,
+         parasitics, corners, constrained, exceptions, sdc
+
+Diagnosis and next steps
+========================
+
+- The tree must be balanced on parasitics close to the routed ones. We will
+  calibrate the clock-wire RC from this database and repeat the leaf
+  balancing on global-route parasitics before repair. That also cuts the
+  skew that drives most of the hold buffers.
+- The clock-pin slew comes from long leaf wires, one into the compactor's
+  word clock gate and others in the gather's staging registers. Those leaves
+  need their own buffers.
+- The shift-mode misses are port paths: the flow's merged constraints give
+  the functional ports no scan_clk budget, so hold at the ingress registers
+  and the reset-to-ready path through the scan-mode reset bypass were never
+  repaired. The merged set needs the shift-mode port budgets too.
+- The func-mode setup misses start at scan_in, whose functional budget leaves
+  too little of the host period.
+- The drop of 2.09% sits at a macro clock buffer near the north end of the
+  spine, where the M7 pins are sparse. A denser M7 pitch over the spine ends
+  is the first thing to try.
+
+Not run in this pass: drc, lvs, gatesim on the final netlist and the
+project's own checks on the final database were started after this record
+was written, and the full ``make signoff`` from a clean checkout has not run.

@@ -8,32 +8,42 @@ of twelve 128x64 register-file macros, and sends 16 symbols every core_clk
 cycle (1.0 GHz) to the transmit filter, with QPSK pilots from a PRBS and the
 superframe start flagged. A scan shift mode runs every flop from scan_clk.
 
-<img src="doc/images/placed.png" alt="Placed design" width="120">
+<img src="doc/images/placed.png" alt="Placed design" width="120"> <img src="doc/images/routed.png" alt="Routed design" width="120">
 
-The picture is the placed design (`make picture`, run place-w40): host logic
-on the west, the macro spine in the middle, core logic and the gather network
-on the east.
+The pictures are the placed design (`make picture`, run place-w40), with host
+logic on the west, the macro spine in the middle and core logic and the gather
+network on the east, and the routed design (`make layout_picture`, run
+first-route).
 
 ## Status
 
-The block is not signed off. The RTL, testbench, constraints and the flow
-through detailed placement are complete. Clock tree, routing, GDS and the full
-sign-off run are the next work, and the RTL is not frozen yet.
+The block is not signed off. The RTL, testbench, constraints and the whole
+flow to GDS are in place, and one routed run (first-route) has been judged by
+the sign-off command group by group on its final database. Clock tree balance,
+the shift-mode port paths, slew and the IR drop are open, and each miss stands
+in `signoff/pending` with its figure. The full `make signoff` from a clean
+checkout has not run yet, and the RTL is not frozen.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 16 symbols per core cycle | 16.0 | `signoff --only bench`, run `test=workload`, commit ad86404 |
 | Cells | about 48,000 | 49,276 (window 40) | synthesis, run trial-synthesis |
-| Utilization at synthesis | 52% | 52.0% | floorplan, run place-w40 |
+| Utilization at synthesis | 52% | 52.0% (59.9% after routing) | runs place-w40, first-route |
 | Outline | 4:1 strip, long edges west and east | core 66.474 x 265.950 um, die 70.794 x 270.270 um | run place-w40 |
-| Setup, core_clk at SS | 0 ps slack at sign-off | +41.4 ps at placement, ideal clocks | run place-w40 |
-| Setup, host_clk at SS | 0 ps slack at sign-off | +115.6 ps at placement, ideal clocks | run place-w40 |
-| SLVT share | at most 35% | 7.2% | run place-w40 |
-| Hold buffers | under 8% of cell area, both modes, SS/TT/FF | not measured (no clock tree yet) | |
-| Clock skew, insertion | 80 ps, 350 ps per domain, macro pins included | not measured | |
-| Static IR drop | 2% per rail | not measured | |
+| Setup, core_clk and host_clk at SS | no negative slack | -79 ps, only on scan_in paths in func | sign-off timing, run first-route |
+| Hold, both modes, SS/TT/FF | no negative slack | func -27 ps at FF; shift -36 ps at SS on ingress port paths | sign-off timing, run first-route |
+| Hold buffers | under 8% of cell area | 7.53% (5,327 buffers) | flow report, run first-route |
+| Clock insertion, skew | 350 ps, 80 ps per domain, macro pins included | core 448.9 / 154.5 ps, host 410.5 / 147.1 ps at SS | flow report, run first-route |
+| Clock-pin slew at TT | 60 ps | 111.7 ps | sign-off clocks, run first-route |
+| SLVT share | at most 35% | 7.8% | flow report, run first-route |
+| Static IR drop | 2% per rail, 2 mW a macro | 2.09% on VDD | sign-off ir, run first-route |
+| Routing | no marker, no open or short | 0 markers, routing check passes | run first-route |
+| Equivalence, RTL match, crossings, structure | pass | pass | sign-off logic, run first-route |
 | Coverage | 90% lines and branches | passes | `signoff --only coverage`, commit ad86404 |
 | Mutants | 26 of 30, 14 of 20 in control | passes, 2 survivors | `signoff --only mutants`, commit ad86404 |
+
+The macros have a typical timing view only, read at every corner with a 10%
+derate, so every timing figure on a path to or from a macro is an estimate.
 
 The locked limits plan 96,000 cells, where the requirements plan about 48,000.
 The sign-off size check only allows up to 1.5 times the planned count, so the
@@ -71,6 +81,9 @@ self-test. It ends with a passed and failed count and takes about 25 minutes.
 | `make picture` | the layout picture |
 | `make early` | signoff's early run on the placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan, layers |
+| `make cts`, `route`, `final`, `gds`, `views` | clock tree, routing, fill and final database, GDS, hand-off views in `build/flow/views/` |
+| `make signoff` | the flow to GDS, the sign-off command and the project's own checks |
+| `make checks` | hold buffers by cause, clock report, cell mix, DR-6, scan shift simulation |
 | `make bench-local` | the top-level bench on Verilator, every run |
 | `make xprop` | the four-state check |
 
@@ -83,7 +96,7 @@ link to a folder outside the checkout.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the reference model |
-| `tb/` | the top-level testbench, `tb/pending` |
+| `tb/` | the top-level testbench |
 | `tests/` | unit benches, the four-state bench, bad inputs of the checks (`tests/cases/`) |
 | `sim/` | the macro's simulation model and small models of three kit cells |
 | `constraints/` | SDC by mode, clock and interface |
