@@ -73,6 +73,32 @@ Diagnosis and next steps
   spine, where the M7 pins are sparse. A denser M7 pitch over the spine ends
   is the first thing to try.
 
-Not run in this pass: drc, lvs, gatesim on the final netlist and the
-project's own checks on the final database were started after this record
-was written, and the full ``make signoff`` from a clean checkout has not run.
+Decks, gate-level simulation and own checks
+============================================
+
+Sign-off's drc and lvs pass on the streamed GDS (the deck ran on 45 of the
+die's 224 windows, and 21,009 markers of 17 rules that stock blocks also
+break are not judged). gatesim passes its 24 runs on the synthesized and the
+final netlist. The project's own checks on the final database gave:
+
+.. code-block:: text
+
+   mode   corner  crossing  macro    scan   port  in_domain  total_um2  direct_um2  buffers  share  hold_wns_ps
+   func   ss          0.82   0.00  399.56  31.84     111.19     543.41      543.41     5327  7.53%          9.2
+   func   ff          0.82   0.00  399.56  31.84     111.19     543.41      543.41     5327  7.53%        -27.1
+   shift  ss          0.82   0.00  399.56  31.84     111.19     543.41      543.41     5327  7.53%        -39.7
+   PASS hold_buffers: under 8% in both modes at every corner, totals equal the direct sum
+   FAIL clock_report: func ss core_clk: insertion delay 416.1 ps at u_frame_buffer.gen_sram\[2\].u_sram.u_macro/rclk, limit 350 ps
+   FAIL clock_report: func ss host_clk: skew 136.7 ps from u_ingress.entry_data_q\[0\]\[533\]_reg/CLK to u_compactor.word_q\[114\]_reg/CLK, limit 80 ps
+   PASS cell_mix: SLVT 7.8% of 55694 cells (limit 35%), utilization 59.9%
+   PASS dr6_check: every one of 15 clock gates passes scan_clk to its registers in the flow's session
+   PASS scan_shift: 8 chains, 8094 flops, netlist build/flow/6_final.v
+
+Scan chains are the largest cause of hold buffers (400 of 543 um2), which
+points at the skew between the leaves that a chain crosses. The macro class
+is empty, as the negative-edge launch intends. The clock report's insertion
+figures are means of early and late arrival, so they read lower than the
+flow's own report above.
+
+The four-state check was not run on the final netlist, only on the RTL, and
+the full ``make signoff`` from a clean checkout has not run.

@@ -32,12 +32,15 @@ checkout has not run yet, and the RTL is not frozen.
 | Outline | 4:1 strip, long edges west and east | core 66.474 x 265.950 um, die 70.794 x 270.270 um | run place-w40 |
 | Setup, core_clk and host_clk at SS | no negative slack | -79 ps, only on scan_in paths in func | sign-off timing, run first-route |
 | Hold, both modes, SS/TT/FF | no negative slack | func -27 ps at FF; shift -36 ps at SS on ingress port paths | sign-off timing, run first-route |
-| Hold buffers | under 8% of cell area | 7.53% (5,327 buffers) | flow report, run first-route |
-| Clock insertion, skew | 350 ps, 80 ps per domain, macro pins included | core 448.9 / 154.5 ps, host 410.5 / 147.1 ps at SS | flow report, run first-route |
+| Hold buffers | under 8% of cell area, both modes, SS/TT/FF | 7.53% (543.4 um2, 400 of it on scan chains) at every corner and mode | `make checks` (hold-buffer report), run first-route |
+| Clock insertion, skew | 350 ps, 80 ps per domain, macro pins included | core 416.1 / 142.6 ps, host 381.4 / 136.7 ps at SS | `make checks` (clock report), run first-route |
 | Clock-pin slew at TT | 60 ps | 111.7 ps | sign-off clocks, run first-route |
 | SLVT share | at most 35% | 7.8% | flow report, run first-route |
 | Static IR drop | 2% per rail, 2 mW a macro | 2.09% on VDD | sign-off ir, run first-route |
 | Routing | no marker, no open or short | 0 markers, routing check passes | run first-route |
+| DRC, LVS | no class of error beyond a stock block's | pass | sign-off decks, run first-route |
+| Gate-level simulation | every run on both netlists | pass | sign-off gatesim, run first-route |
+| Scan shift | every chain | 8 chains, 8,094 flops shift at their length | `make checks`, run first-route |
 | Equivalence, RTL match, crossings, structure | pass | pass | sign-off logic, run first-route |
 | Coverage | 90% lines and branches | passes | `signoff --only coverage`, commit ad86404 |
 | Mutants | 26 of 30, 14 of 20 in control | passes, 2 survivors | `signoff --only mutants`, commit ad86404 |
