@@ -17,6 +17,16 @@ source $constraint_dir/ports_east.sdc
 source $constraint_dir/ports_north.sdc
 source $constraint_dir/ports_status.sdc
 source $constraint_dir/ports_scan.sdc
+source $constraint_dir/ports_scan_func.sdc
+
+# SHIFT-MODE HOLD OF THE FUNCTIONAL PORTS
+# In shift mode the tester drives and strobes the functional ports on scan_clk with no hold
+# margin (shift.sdc). The same minimum budgets here give those paths their hold repair; their
+# setup budget of 4 ns in a 10 ns cycle needs no repair, so only the minimum is set.
+set shift_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser sf_sync}]
+set shift_outputs [get_ports {s_axis_tready tx_data[*] tx_valid tx_sof sf_config_start stat_host_event[*] stat_core_event[*]}]
+set_input_delay {*}$scan_outside -min 0 -add_delay $shift_inputs
+set_output_delay {*}$scan_outside -min 0 -add_delay $shift_outputs
 
 # TEST CONTROLS
 # The tester settles scan_en and scan_mode early in the cycle, which leaves the half cycle to

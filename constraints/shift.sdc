@@ -23,5 +23,6 @@ set_output_delay {*}$scan_outside -max 4000 $functional_outputs
 set_output_delay {*}$scan_outside -min 0 $functional_outputs
 
 # EXCEPTIONS
+set reset_bound 10000
 source $constraint_dir/resets.sdc
 source $constraint_dir/derate.sdc
