@@ -21,11 +21,15 @@ global_route -congestion_iterations $route_congestion_iterations \
 # TIMING REPAIR ON ROUTED WIRES
 estimate_parasitics -global_routing
 report_backend_stage 6_2_global_route_before_repair
-repair_design
+# Global-route parasitics read lower than the extracted ones, and the first routed run kept
+# 287 slew misses at SS after a plain repair, so the limits are repaired with a margin.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_dont_use $hold_cells
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 set_dont_use $hold_cells
+# Hold buffers are weak and some drive long wires; their nets are repaired once more.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # ROUTES OF MOVED CELLS
 global_route -start_incremental

@@ -1,4 +1,4 @@
-BACKEND_INPUTS := $(COMMON_INPUTS) flow/backend_report.tcl
+BACKEND_INPUTS := $(COMMON_INPUTS) flow/backend_report.tcl flow/clock_tree.tcl
 VIEW_DIR := $(FLOW_DIR)/views
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_CORES ?= 8
@@ -90,7 +90,7 @@ $(VIEW_DIR)/ps_framer_%.lib: $(FLOW_DIR)/timing_model.sdc $(VIEW_DIR)/ps_framer_
 signoff:
 	@flow=0; judged=0; own=0; \
 	$(MAKE) gds views layout_picture || flow=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || judged=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record || judged=1; \
 	$(MAKE) -k own-checks || own=1; \
 	echo "flow to GDS and views: $$([ $$flow = 0 ] && echo passed || echo FAILED)"; \
 	echo "signoff run: $$([ $$judged = 0 ] && echo passed || echo FAILED), report in $(SIGNOFF_OUT)"; \

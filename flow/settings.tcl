@@ -80,14 +80,22 @@ set threads 4
 set backend_threads 8
 set cts_buffers {BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx24_ASAP7_75t_SL
-set clock_cell_swaps {AO22x2_ASAP7_75t_R AO22x2_ASAP7_75t_SL ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_SL}
-set cts_wire_layer M5
+set clock_cell_swaps {AO22x2_ASAP7_75t_R AO22x2_ASAP7_75t_SL ICGx1_ASAP7_75t_R ICGx5_ASAP7_75t_SL}
+# Clock wire estimate for the tree, kohm/um and fF/um.
+set cts_wire_rc {resistance 0.0262 capacitance 0.17}
 set cts_cluster_size 20
+# Distance of each clock multiplexer from the core edge beside its port, in um.
+set clock_entry_offset 1.0
 set cts_cluster_diameter 20
 set macro_clock_pins {wclk rclk}
 set cts_delay_buffer BUFx4_ASAP7_75t_SL
 set cts_macro_buffer BUFx24_ASAP7_75t_SL
+# Distance of each macro clock buffer from the macro's pin edge, in um.
+set cts_macro_buffer_offset 4.0
 set cts_leaf_window 45
+# A leaf whose registers span more than this (dx + dy, um) is split into groups of the second.
+set cts_leaf_spread 30
+set cts_leaf_cluster 20
 set cts_balance_rounds 4
 set cts_match_window 30
 set cts_match_buffers 4
@@ -97,9 +105,12 @@ set clock_skew_max 80
 # TIMING REPAIR AFTER THE TREE
 # Placement bars every *xp* cell; hold repair alone may use the RVT delay cells.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set hold_margin 10
+set hold_margin 15
 set setup_margin 0
 set hold_area_share_max 0.08
+# Margins on the slew and capacitance limits in the repair at global route, in percent.
+set slew_margin 20
+set cap_margin 10
 
 # GLOBAL ROUTE
 # Capacity held back for detailed routing, by layer. The bank buses cross the spine on M6, where
