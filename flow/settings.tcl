@@ -105,7 +105,7 @@ set clock_skew_max 80
 # TIMING REPAIR AFTER THE TREE
 # Placement bars every *xp* cell; hold repair alone may use the RVT delay cells.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set hold_margin 15
+set hold_margin 10
 set setup_margin 0
 set hold_area_share_max 0.08
 # Margins on the slew and capacitance limits in the repair at global route, in percent.
