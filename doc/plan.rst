@@ -333,6 +333,37 @@ The power grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
 straps of 0.544 um at a 10.8 um pitch as the block's supply pins. The macros'
 M4 rails drop onto the M5 straps that cross them.
 
+Clock trees
+===========
+
+Each functional clock has one tree, built by ``flow/6_1_cts.tcl`` to an
+insertion delay of 350 ps and a skew of 80 ps at SS, the macro clock pins
+included. The structure, in the order the stage builds it:
+
+- The clock multiplexer stands at the core edge beside its clock port
+  (core_clk east, host_clk west, both at mid-height), with a BUFx24 root
+  buffer next to it. The port's own net is then a few microns long.
+- Each clock gate is an ICGx5 (SLVT) at the median of the registers it
+  clocks. Gates and multiplexers are held in place while the tree builder
+  runs, since it otherwise moves them to its branch points, which lie in the
+  macro spine.
+- The tree builder sizes wires with 26 ohm/um and 0.17 fF/um, the resistance
+  that the extracted trunk and branch nets of the first routed run showed.
+- The macro clock pins come off before the tree is built, and each gets a
+  BUFx24 of its own 4 um off the macro's pin edge, on the parent net of the
+  nearest ungated register leaf.
+- Registers hung on upper tree nets get a leaf buffer of their own, and a
+  leaf whose registers span more than 30 um gets a buffer for each group of
+  at most 20 um.
+- Leaves more than 45 ps ahead of their domain's latest register leaf get a
+  delay buffer, in up to four rounds; then the earlier tree gets buffers at
+  its root until the mean leaf latencies of the two trees are within 30 ps,
+  for the shift-mode paths between the domains.
+
+Timing repair follows with the constraints read again, since the port budgets
+count from the mean register arrival, which exists only once the tree is
+built.
+
 One-cycle loops
 ===============
 

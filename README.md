@@ -53,6 +53,21 @@ The sign-off size check only allows up to 1.5 times the planned count, so the
 locked figure is looser than the requirements and no check fails on it. The
 documents use 48,000.
 
+## RTL freeze
+
+The RTL is frozen at commit ad86404, the last change to `rtl/` and
+`design.json`. The routed runs call for no change to it: every open item lies
+in the clock trees, the repairs or the power grid. The frozen RTL at a window
+of 40 gives the 4:1 strip at 52% utilization of its synthesized area:
+
+| Outline | Size | Area |
+|---|---|---|
+| Core | 66.474 x 265.950 um | 17,679 um2 |
+| Die | 70.794 x 270.270 um, 2.16 um margin | die_area_um2 = 19,133 |
+
+A later change to the RTL needs a reason from a report, a review or a failing
+test, named in its commit message.
+
 ## Tools
 
 The flow uses the tools installed on the machine, each in place: Yosys (with
