@@ -1,0 +1,135 @@
+# ECO ON THE ROUTED DATABASE (not yet a stage of make)
+# Repairs slew, hold and setup on the extracted parasitics of 6_final, legalizes only the added
+# and resized cells, routes their nets again and fills. Its one trial, on the first routed run's
+# database, stopped with 217 routing violations (shorts and end-of-line spacing around the new
+# cells, unchanged over the router's last 20 iterations), so make does not run it yet.
+source flow/load.tcl
+source flow/backend_report.tcl
+set_thread_count $backend_threads
+read_db $out_dir/6_final.odb
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+setup_timing
+set_propagated_clock [all_clocks]
+
+# SETTINGS
+# Margins in percent and ps for the repairs on extracted parasitics, smaller than at global
+# route since the figures are the real ones. They stand here, not in flow/settings.tcl, so that
+# changing them redoes this stage alone.
+set eco_slew_margin 5
+set eco_cap_margin 5
+set eco_hold_margin 5
+
+# EXTRACTED PARASITICS
+# The repairs judge the routed database on its extracted parasitics; new and changed nets get
+# estimates until they are routed.
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $out_dir/6_final.spef
+}
+report_backend_stage 6_6_eco_before
+
+# PLACEMENT AS ROUTED
+# The fillers go first, since a locked filler stays. Every other cell is locked, so that
+# legalization moves only the cells that the repairs add or resize.
+remove_fillers
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+
+# REPAIRS
+# Slew and capacitance first, then hold, then setup, each on the extracted wires.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+unset_dont_use $hold_cells
+repair_timing -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin
+set_dont_use $hold_cells
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+
+# LEGALIZATION
+# Cells that the repairs resized are unlocked too, since a wider cell may no longer fit.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# WIRES OF CHANGED NETS
+# A net that lost or gained a pin, or whose cell moved, is routed again from scratch.
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [lindex [dict get $before $name] 1] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts [format "eco: %d cells added or resized, %d nets to route again" [llength $changed] [dict size $nets]]
+global_route -end_incremental -congestion_report_file $report_dir/6_6_congestion.rpt
+
+# ROUTING AND FILL
+# The router can stop on a pin that it finds no access point for (DRT-1231), on a net whose old
+# wires block it. That net's wires go too, and the router runs again, a few times at most.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/6_6_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]
+  set router_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $router_log -> pin_name]} {
+    error "eco: detailed route stopped: $message"
+  }
+  # The router prints the database's names, escapes included.
+  set slash [string last / $pin_name]
+  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance for $pin_name"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  puts "eco: no access point at $pin_name, routing [$net getName] again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+if {![design_is_routed -verbose]} {
+  error "eco: nets are left unrouted"
+}
+set stream [open $report_dir/6_6_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+if {$violations} {
+  write_db $out_dir/6_6_eco_failed.odb
+  error "eco: $violations routing violations left, see $report_dir/6_6_route_drc.rpt"
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+write_db $out_dir/6_6_eco.odb
