@@ -64,3 +64,36 @@ overflow and DRC columns stay empty until a clock tree and routing exist.
      - 0
      - 7,217
      - ``first_route.rst``
+   * - tree trials A to D
+     - 917cb73 to 9b423ed
+     - 40
+     - global route (tree stage, no repair)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``second_route.rst``
+   * - clean-1
+     - 9b423ed
+     - 40
+     - global route (stopped in detailed routing)
+     - -76.6 / -46.7 (global route)
+     - -1,010 / -120
+     - -8.0 at FF (scan_clk)
+     -
+     -
+     - 7,533
+     - ``second_route.rst``
+   * - second-route
+     - 48886ef
+     - 40
+     - full ``make signoff`` from a clean clone
+     - -34.8 (sign-off, SS)
+     - -0.267 ns in all (17 endpoints)
+     - -48.8 at FF (sign-off)
+     - 0
+     - 0
+     - 7,327
+     - ``second_route.rst``

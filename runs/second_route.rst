@@ -87,3 +87,110 @@ up to 130 um from its port), and the hold margin is 10 ps again (commit
 setup +16.6 ps (core) and +11.6 ps (host) at SS, hold -5.3 ps at FF, 4,709
 hold buffers (6.61%), and trees of 433.2 / 138.4 ps (core) and 385.5 /
 78.8 ps (host).
+
+The full sign-off run
+=====================
+
+``make signoff`` ran from a clean clone of commit 48886ef, with ``build/``
+empty, 8 threads for the backend and 8 cores for the sign-off command. It
+took 63 minutes from synthesis to the last own check. The flow reached the
+GDS and the hand-off views; the sign-off command and the own checks returned
+failures, as listed below. The run recorded its figures in
+``runs/signoff.csv``.
+
+Flow stages
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS core / host at SS (ps)
+     - Hold WNS at FF core / host (ps)
+     - Hold buffers
+     - core_clk insertion / skew at SS (ps)
+     - host_clk insertion / skew at SS (ps)
+   * - tree (placement parasitics)
+     - +8.0 / +71.2
+     - +8.0 / +10.0
+     - 4,240 (6.04%)
+     - 387.1 / 92.5
+     - 360.6 / 85.5
+   * - global route, after repair
+     - -13.1 / +50.9
+     - -23.9 / +14.7
+     - 5,603 (7.80%)
+     - 477.9 / 177.4
+     - 372.8 / 100.2
+
+The core tree grew by 90 ps of insertion once routed, as in the first run.
+Two causes stand out on the final database: the root buffer at the east edge
+drives a 37.5 fF net whose far end, the tree's first branch buffer, it reaches
+87 ps later, and each read-ahead entry's gated tree has a first-level net of
+58 to 69 fF, driven by a BUFx12f, whose leaves see the clock up to 129 ps
+after it. The read-ahead entries' registers span 190 um of the strip.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   SIGNOFF FAIL ps_framer (not signed off): 23 passed; failed: ir, record;
+     open: slack, clocks, electrical; not applicable: lock, frozen, antenna,
+     rebuilt, levels, faults
+
+   OPEN  slack       setup/func/SS: -34.8 ps, read_launch_address_q[4] to macro 11 raddr_in[4];
+                     17 of 17166 endpoints miss
+                     hold/func/FF: -48.8 ps, read_capture_q[15] to read-ahead word_q[271];
+                     520 of 17143 endpoints miss (TT: -22.3 ps, 3 endpoints; shift alike)
+   OPEN  clocks      slew/TT: 119.9 ps (at most 60) at u_gather.staged_symbols_q[133]_reg/CLK,
+                     4 of 8098 pins over; port_skew core_clk: 54.8 / 56.4 / 58.3 ps at SS / TT /
+                     FF (at most 50), u_egress.tx_data_q[0]_reg
+   OPEN  electrical  slew/SS: 50 pins over 320 ps, worst 511 ps at an alignment scan input
+   PASS  ir          drop 1.68% on VDD, 1.70% on VSS (at most 2%)
+   FAIL  ir, record  only their pending rows, which nothing failed under any more
+   PASS  lock (N/A in the clone), design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+         structure, crossings, placement, macros, grid, routing, power, drc, lvs, corners,
+         parasitics, sdc, constrained, exceptions, goals
+
+The ir and record items failed only because their rows in
+``signoff/pending`` no longer had anything to cover: the drop is under 2%
+since the macro clock buffers stand off the row ends, and this run recorded
+``runs/signoff.csv``. Both rows are removed. The lock check reads
+``../shared/lock``, which a clone outside the working folder does not have,
+so it was not applicable there.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   mode   corner  crossing  macro    scan   port  in_domain  total_um2  direct_um2  buffers  share  hold_wns_ps
+   func   ss          2.14   0.00  462.19  66.65      40.49     571.46      571.46     5603  7.80%         15.5
+   func   ff          2.14   0.00  462.19  66.65      40.49     571.46      571.46     5603  7.80%        -48.8
+   shift  ss          2.14   0.00  462.19  66.65      40.49     571.46      571.46     5603  7.80%         25.1
+   PASS hold_buffers: under 8% in both modes at every corner, totals equal the direct sum
+   FAIL clock_report: core_clk 474.7 ps insertion and 192.9 ps skew, host_clk 379.6 and 112.0 at SS
+                      (scan_clk in shift: 686.4 and 241.3)
+   PASS cell_mix: SLVT 8.5% of 56457 cells (limit 35%), utilization 60.5%
+   PASS dr6_check: every one of 15 clock gates passes scan_clk to its registers
+   PASS scan_shift: 8 chains, 8094 flops, netlist build/flow/6_final.v
+   XPROP PASS: 400 cycles, no unknown control output (on the RTL)
+
+Against the first run: setup went from -79 to -34.8 ps and the scan-input
+paths are met; hold at FF from -27 to -48.8 ps but the shift-mode port paths
+are met; slew misses from 287 to 50 pins; the IR drop from 2.09% to 1.70%;
+the host tree from 136.7 to 112.0 ps of skew; the core tree's skew from 142.6
+to 192.9 ps.
+
+Next steps
+==========
+
+- The core tree: buffer the long root and first-level gated nets (the
+  read-ahead entries' trees above all), and judge each change at global route
+  against a second global route of the unchanged tree, given the 30 ps of
+  spread between routes.
+- Fix the remaining hold, slew and port-skew misses by ECO on the routed
+  database. ``flow/6_6_eco.tcl`` does the repairs, but its one trial, on the
+  first run's database, ended with 217 routing violations, so it is not a
+  stage of ``make`` yet.

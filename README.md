@@ -13,37 +13,45 @@ superframe start flagged. A scan shift mode runs every flop from scan_clk.
 The pictures are the placed design (`make picture`, run place-w40), with host
 logic on the west, the macro spine in the middle and core logic and the gather
 network on the east, and the routed design (`make layout_picture`, run
-first-route).
+second-route).
 
 ## Status
 
-The block is not signed off. The RTL, testbench, constraints and the whole
-flow to GDS are in place, and one routed run (first-route) has been judged by
-the sign-off command group by group on its final database. Clock tree balance,
-the shift-mode port paths, slew and the IR drop are open, and each miss stands
-in `signoff/pending` with its figure. The full `make signoff` from a clean
-checkout has not run yet, and the RTL is not frozen.
+The block is not signed off. A full `make signoff` has run from a clean clone
+of commit 48886ef (run second-route, `runs/second_route.rst`): the flow built
+the GDS and the hand-off views, and the verdict was SIGNOFF FAIL, with slack,
+clocks and electrical open on `signoff/pending` and ir and record failing only
+on pending rows that nothing failed under any more (both rows are now
+removed). The core clock tree is the main open item: it grows by about 90 ps
+once routed, and its skew drives the hold misses. The project's own clock
+report fails; its other checks pass. Every miss stands in `signoff/pending`
+with its figure. The figures below are from run second-route unless the
+source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 16 symbols per core cycle | 16.0 | `signoff --only bench`, run `test=workload`, commit ad86404 |
-| Cells | about 48,000 | 49,276 (window 40) | synthesis, run trial-synthesis |
-| Utilization at synthesis | 52% | 52.0% (59.9% after routing) | runs place-w40, first-route |
-| Outline | 4:1 strip, long edges west and east | core 66.474 x 265.950 um, die 70.794 x 270.270 um | run place-w40 |
-| Setup, core_clk and host_clk at SS | no negative slack | -79 ps, only on scan_in paths in func | sign-off timing, run first-route |
-| Hold, both modes, SS/TT/FF | no negative slack | func -27 ps at FF; shift -36 ps at SS on ingress port paths | sign-off timing, run first-route |
-| Hold buffers | under 8% of cell area, both modes, SS/TT/FF | 7.53% (543.4 um2, 400 of it on scan chains) at every corner and mode | `make checks` (hold-buffer report), run first-route |
-| Clock insertion, skew | 350 ps, 80 ps per domain, macro pins included | core 416.1 / 142.6 ps, host 381.4 / 136.7 ps at SS | `make checks` (clock report), run first-route |
-| Clock-pin slew at TT | 60 ps | 111.7 ps | sign-off clocks, run first-route |
-| SLVT share | at most 35% | 7.8% | flow report, run first-route |
-| Static IR drop | 2% per rail, 2 mW a macro | 2.09% on VDD | sign-off ir, run first-route |
-| Routing | no marker, no open or short | 0 markers, routing check passes | run first-route |
-| DRC, LVS | no class of error beyond a stock block's | pass | sign-off decks, run first-route |
-| Gate-level simulation | every run on both netlists | pass | sign-off gatesim, run first-route |
-| Scan shift | every chain | 8 chains, 8,094 flops shift at their length | `make checks`, run first-route |
-| Equivalence, RTL match, crossings, structure | pass | pass | sign-off logic, run first-route |
-| Coverage | 90% lines and branches | passes | `signoff --only coverage`, commit ad86404 |
-| Mutants | 26 of 30, 14 of 20 in control | passes, 2 survivors | `signoff --only mutants`, commit ad86404 |
+| Throughput | 16 symbols per core cycle | 16.0 | sign-off bench, run second-route |
+| Cells | about 48,000 | 49,276 at synthesis (window 40), 56,457 routed | run second-route |
+| Utilization at synthesis | 52% | 52.0% (60.5% after routing) | runs place-w40, second-route |
+| Outline | 4:1 strip, long edges west and east | core 66.474 x 265.950 um, die 70.794 x 270.270 um | run second-route |
+| Setup, core_clk and host_clk at SS | no negative slack | -34.8 ps on 17 endpoints (read address to one macro) | sign-off slack, run second-route |
+| Hold, both modes, SS/TT/FF | no negative slack | -48.8 ps at FF on 520 endpoints, -22.3 ps at TT on 3; SS met | sign-off slack, run second-route |
+| Hold buffers | under 8% of cell area, both modes, SS/TT/FF | 7.80% (571.5 um2, 462 of it on scan chains) at every corner and mode | `make checks` (hold-buffer report), run second-route |
+| Clock insertion, skew | 350 ps, 80 ps per domain, macro pins included | core 474.7 / 192.9 ps, host 379.6 / 112.0 ps at SS | `make checks` (clock report), run second-route |
+| Clock-pin slew at TT | 60 ps | 119.9 ps at 4 of 8,098 pins | sign-off clocks, run second-route |
+| Port registers' clock | within 50 ps of the mean arrival | 58.3 ps at FF, egress registers | sign-off clocks, run second-route |
+| Slew | 320 ps (Liberty) | 50 pins over at SS, worst 511 ps | sign-off electrical, run second-route |
+| SLVT share | at most 35% | 8.5% | own cell-mix check, run second-route |
+| Static IR drop | 2% per rail, 2 mW a macro | 1.68% VDD, 1.70% VSS (estimate: macro power from the stated 2 mW) | sign-off ir, run second-route |
+| Power | | 118.5 mW at TT on test=workload (estimate: macros at their stated power) | sign-off power, run second-route |
+| Routing | no marker, no open or short | 0 markers, routing check passes | run second-route |
+| DRC, LVS | no class of error beyond a stock block's | pass | sign-off decks, run second-route |
+| Gate-level simulation | every run on both netlists | pass | sign-off gatesim, run second-route |
+| Scan shift | every chain | 8 chains, 8,094 flops shift at their length | `make checks`, run second-route |
+| Four-state check | no control output unknown after reset | pass on the RTL | `make xprop`, run second-route |
+| Equivalence, RTL match, crossings, structure | pass | pass | sign-off logic, run second-route |
+| Coverage | 90% lines and branches | 99.1% lines, 98.6% branches | sign-off coverage, run second-route; in CI |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 caught (one of each proved equivalent) | sign-off mutants, run second-route (its own draw) |
 
 The macros have a typical timing view only, read at every corner with a 10%
 derate, so every timing figure on a path to or from a macro is an estimate.
@@ -100,7 +108,7 @@ self-test. It ends with a passed and failed count and takes about 25 minutes.
 | `make early` | signoff's early run on the placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan, layers |
 | `make cts`, `route`, `final`, `gds`, `views` | clock tree, routing, fill and final database, GDS, hand-off views in `build/flow/views/` |
-| `make signoff` | the flow to GDS, the sign-off command and the project's own checks |
+| `make signoff` | the flow to GDS, the sign-off command (recording `runs/signoff.csv`) and the project's own checks |
 | `make checks` | hold buffers by cause, clock report, cell mix, DR-6, scan shift simulation |
 | `make bench-local` | the top-level bench on Verilator, every run |
 | `make xprop` | the four-state check |
@@ -126,7 +134,9 @@ link to a folder outside the checkout.
 
 ## Known weaknesses
 
-- Two mutants survive the bench. A read enable stuck high on one macro changes
+- In the mutant draw of commit ad86404 two mutants survived the bench (run
+  second-route's own draw caught every mutant that was not proved equivalent
+  or set aside). A read enable stuck high on one macro changes
   only power. A head-word look-ahead stuck at "not available" halves the read
   rate for one cycle after each read, which the four-word read-ahead hides at
   every legal rate. Neither shows at the ports in a short run.
@@ -140,3 +150,14 @@ link to a folder outside the checkout.
   reachable case that the runs reach.
 - The host event pulses of one bit in consecutive cycles merge into a longer
   high, one cycle per event (see `doc/interface.rst`).
+- The routed-database ECO (`flow/6_6_eco.tcl`) is not a stage of `make`: its
+  one trial ended with 217 routing violations around the added cells.
+- Global routes of one clock tree differed by 30 ps of core insertion between
+  two runs, so the tree trials in `runs/second_route.rst` tell only changes
+  larger than that.
+- The tree walk that finds registers hung on upper tree nets in
+  `flow/6_1_cts.tcl` repeats the one in `flow/clock_tree.tcl`; it is left as
+  it is so that run second-route's tree stage stays the one on record.
+- Run second-route's lock check was not applicable, since no copy of the
+  locked files stood beside its clone; in the working checkout the lock check
+  passes (`signoff run signoff/ps_framer.toml --only lock`).
