@@ -60,7 +60,30 @@ from the first run's detailed placement, D from the placement of run clean-1
      - 435.1 / 106.3
      - 50.4
 
-Trials C, its rebalancing and D made the trees worse and were dropped. The
+After run second-route, trial E compared ``-distance_between_buffers 40`` for
+the tree builder with the unchanged tree stage (trial E0), both on run
+second-route's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - core_clk insertion / skew (ps)
+     - host_clk insertion / skew (ps)
+     - Clock-pin slew (ps)
+   * - E0
+     - commit 48886ef as it stands
+     - 455.3 / 155.5
+     - 371.1 / 96.4
+     - 107.9
+   * - E
+     - E0 with ``-distance_between_buffers 40``
+     - 483.4 / 162.5
+     - 393.1 / 93.3
+     - 205.3
+
+Trials C, its rebalancing, D and E made the trees worse and were dropped. The
 flow keeps B's structure with the clock-wire resistance measured on the first
 run's extracted trunk and branch nets (26 ohm/um on M4 to M7 with vias, where
 M5 alone gives 19); ``doc/plan.rst`` describes it.
