@@ -1,8 +1,10 @@
 # ECO ON THE ROUTED DATABASE (not yet a stage of make)
 # Repairs slew, hold and setup on the extracted parasitics of 6_final, legalizes only the added
-# and resized cells, routes their nets again and fills. Its one trial, on the first routed run's
-# database, stopped with 217 routing violations (shorts and end-of-line spacing around the new
-# cells, unchanged over the router's last 20 iterations), so make does not run it yet.
+# and resized cells, routes their nets again and fills. On the first routed run's database it
+# stopped with 217 routing violations after a pin without access point. On run second-route's
+# database it routed clean and met hold at every corner in the flow's extracted timing, but its
+# 554 hold buffers took them to 8.50% of cell area and core setup to -52 ps, so make does not
+# run it yet.
 source flow/load.tcl
 source flow/backend_report.tcl
 set_thread_count $backend_threads

@@ -213,7 +213,11 @@ Next steps
   read-ahead entries' trees above all), and judge each change at global route
   against a second global route of the unchanged tree, given the 30 ps of
   spread between routes.
-- Fix the remaining hold, slew and port-skew misses by ECO on the routed
-  database. ``flow/6_6_eco.tcl`` does the repairs, but its one trial, on the
-  first run's database, ended with 217 routing violations, so it is not a
-  stage of ``make`` yet.
+- Fix the remaining slew and port-skew misses by ECO on the routed database.
+  ``flow/6_6_eco.tcl`` does the repairs. Its trial on this run's database
+  added or resized 582 cells (554 hold buffers), routed clean in 5 minutes of
+  detailed routing, and in the flow's extracted timing met hold at every
+  corner (FF +3.9 ps) but left core setup at -52.0 ps and the hold buffers at
+  8.50% of cell area (limit 8%). On the first run's database it had ended
+  with 217 routing violations. It is not a stage of ``make`` yet: the hold
+  misses call for a smaller core skew rather than more buffers.

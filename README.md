@@ -150,8 +150,11 @@ link to a folder outside the checkout.
   reachable case that the runs reach.
 - The host event pulses of one bit in consecutive cycles merge into a longer
   high, one cycle per event (see `doc/interface.rst`).
-- The routed-database ECO (`flow/6_6_eco.tcl`) is not a stage of `make`: its
-  one trial ended with 217 routing violations around the added cells.
+- The routed-database ECO (`flow/6_6_eco.tcl`) is not a stage of `make`. On
+  run second-route's database it routed clean and met hold in the flow's
+  extracted timing, but took the hold buffers to 8.50% of cell area and core
+  setup to -52 ps; on the first run's database it ended with 217 routing
+  violations. The hold misses need a smaller core skew, not more buffers.
 - Global routes of one clock tree differed by 30 ps of core insertion between
   two runs, so the tree trials in `runs/second_route.rst` tell only changes
   larger than that.
