@@ -47,7 +47,7 @@ share is 7.2%. The same read-address path is the worst one:
    core_clk     wns_ps     41.4  tns_ps        0.0  target -50 met
    host_clk     wns_ps    115.6  tns_ps        0.0  target -55 met
 
-Both targets of the placement milestone are met. The read-address fan-out
+Both placement targets are met. The read-address fan-out
 still depends on repair buffers, and one launch register set per bank would
 halve it. We left the RTL as it is, since the path closes with 41 ps to spare.
 No hold figure exists yet, because there is no clock tree in these runs.

@@ -179,9 +179,9 @@ Sign-off
 The ir and record items failed only because their rows in
 ``signoff/pending`` no longer had anything to cover: the drop is under 2%
 since the macro clock buffers stand off the row ends, and this run recorded
-``runs/signoff.csv``. Both rows are removed. The lock check reads
-``../shared/lock``, which a clone outside the working folder does not have,
-so it was not applicable there.
+``runs/signoff.csv``. Both rows are removed. The lock check compares the
+project's copies with the locked originals, which were not beside the clone,
+so it was not applicable there; it passes in the working checkout.
 
 Own checks
 ----------
