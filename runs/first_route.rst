@@ -56,8 +56,8 @@ Sign-off on the final database
 Diagnosis and next steps
 ========================
 
-- The tree must be balanced on parasitics close to the routed ones. We will
-  calibrate the clock-wire RC from this database and repeat the leaf
+- The tree must be balanced on parasitics close to the routed ones. The next step
+  calibrates the clock-wire RC from this database and repeats the leaf
   balancing on global-route parasitics before repair. That also cuts the
   skew that drives most of the hold buffers.
 - The clock-pin slew comes from long leaf wires, one into the compactor's

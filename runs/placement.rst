@@ -49,5 +49,5 @@ share is 7.2%. The same read-address path is the worst one:
 
 Both placement targets are met. The read-address fan-out
 still depends on repair buffers, and one launch register set per bank would
-halve it. We left the RTL as it is, since the path closes with 41 ps to spare.
+halve it. The RTL stays as it is, since the path closes with 41 ps to spare.
 No hold figure exists yet, because there is no clock tree in these runs.
