@@ -4,7 +4,8 @@ Trial synthesis
 
 The first synthesis of the full RTL (commit 53b8461) set the gather window.
 ``make synth GATHER_WINDOW=W`` ran for W = 40, 48 and 64, each into its own
-build folder, and the run record reads ``reports/synth_summary.txt`` and the per-unit table.
+build folder; the figures below come from ``reports/synth_summary.txt`` and
+the per-unit table.
 
 .. code-block:: text
 
