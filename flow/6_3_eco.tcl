@@ -74,7 +74,8 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 lassign [hold_area] hold_after cell_area
 set share_after [expr {$hold_after / $cell_area}]
 puts [format "eco: hold buffers %.2f%% of cell area after repair" [expr {100 * $share_after}]]
-if {$share_after > $hold_area_share_max} {
+# The share must stay under the budget, as in the hold-buffer report: 8.00% is over.
+if {$share_after >= $hold_area_share_max} {
   error [format "eco: hold buffers take %.2f%% of cell area, over the %.0f%% budget" \
     [expr {100 * $share_after}] [expr {100 * $hold_area_share_max}]]
 }

@@ -1,6 +1,6 @@
 source flow/load.tcl
 set_thread_count $backend_threads
-read_db $out_dir/6_3_detail_route.odb
+read_db $out_dir/6_3_eco.odb
 
 # FILL
 filler_placement $fill_cells

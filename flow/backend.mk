@@ -32,8 +32,8 @@ $(FLOW_DIR)/6_3_detail_route.odb: $(HASH)/6_3_detail_route
 # 6 FILL AND FINAL DATABASE
 final: $(FLOW_DIR)/6_final.odb
 # 6 ECO ON EXTRACTED PARASITICS
-# Not yet in the chain to the final database: its incremental route left 122 violations on the
-# first database it ran on (runs/third_route.rst). `make eco` runs it on its own.
+# The last repairs, on the routed database's own extracted parasitics, with an incremental route.
+# Fill reads its database, so no step follows the last electrical repair.
 .PHONY: eco
 eco: $(FLOW_DIR)/6_3_eco.odb
 $(HASH)/6_3_extract: FORCE | $(FLOW_DIR)/6_3_detail_route.odb
@@ -46,7 +46,7 @@ $(HASH)/6_3_eco: FORCE | $(FLOW_DIR)/6_3_detail_route.odb $(FLOW_DIR)/6_3_detail
 $(FLOW_DIR)/6_3_eco.odb: $(HASH)/6_3_eco
 	$(call run_stage,6_3_eco,$(OPENROAD) flow/6_3_eco.tcl)
 
-$(HASH)/6_4_fill: FORCE | $(FLOW_DIR)/6_3_detail_route.odb
+$(HASH)/6_4_fill: FORCE | $(FLOW_DIR)/6_3_eco.odb
 	$(call input_hash,$@,$| flow/6_4_fill.tcl $(BACKEND_INPUTS))
 $(FLOW_DIR)/6_4_fill.odb: $(HASH)/6_4_fill
 	$(call run_stage,6_4_fill,$(OPENROAD) flow/6_4_fill.tcl)
