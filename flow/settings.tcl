@@ -87,9 +87,12 @@ set cts_trunk_buffer BUFx16f_ASAP7_75t_SL
 set cts_tap_buffer BUFx16f_ASAP7_75t_SL
 # Distance of the trunk from the spine's keep-out, in um.
 set cts_trunk_offset 1.5
-# Trunk wires keep the layers' widths at twice their spacing, in um.
+# Trunk wires keep the layers' widths at twice their spacing on M4 to M7, in um. M2 and M3 carry
+# only the trunk buffers' pin access beside the supply rails and keep their own spacing there: at
+# twice the spacing, the router on the routed database (the ECO stage) read 122 of those pin
+# shapes as violations that no iteration could remove (runs/fourth_route.rst).
 set cts_trunk_width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032}
-set cts_trunk_spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set cts_trunk_spacing {M2 0.018 M3 0.018 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set clock_cell_swaps {AO22x2_ASAP7_75t_R AO22x2_ASAP7_75t_SL ICGx1_ASAP7_75t_R ICGx5_ASAP7_75t_SL}
 # Clock wire estimate for the tree, kohm/um and fF/um.
 set cts_wire_rc {resistance 0.0262 capacitance 0.17}
