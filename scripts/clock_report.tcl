@@ -111,6 +111,13 @@ set mode $::env(CHECK_MODE)
 set block [open_database]
 set parasitics [read_mode $block $mode]
 set_propagated_clock [all_clocks]
+# In shift, scan_en holds every clock gate's test enable high. OpenSTA then passes no rising edge
+# through the gate, so its registers would get no arrival at the edge they act on. scan_en reaches
+# the clock network only at those test enables, where high lets the clock through, and the gate has
+# one clock arc whatever the enable, so the latencies are read with scan_en free.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 # Arrivals are found only by a path search, so one is run before the pins are read.
 find_timing_paths -path_delay min_max -group_path_count 1
 set stream [open $check_dir/clock_report_$mode.tsv w]
@@ -146,8 +153,7 @@ if {$macro_pins != 24} {
 
 # LATENCIES
 # A pin's latency at a corner is the mean of its early and late arrival, less the time of the
-# clock edge that launched it. In shift, OpenSTA passes no rising edge through a clock gate whose
-# test enable is held high, so a gated register is then measured on its other edge.
+# clock edge that launched it, at the edge the sink acts on.
 proc latencies {pin transition} {
   set early {}
   set late {}
@@ -179,7 +185,6 @@ proc latencies {pin transition} {
 }
 
 set unclocked {}
-set other_edge 0
 set measured {}
 foreach sink $sinks {
   lassign $sink iterm transition kind
@@ -191,12 +196,6 @@ foreach sink $sinks {
   }
   set values [latencies $pin $transition]
   if {![dict size $values]} {
-    set values [latencies $pin [expr {$transition eq "rise" ? "fall" : "rise"}]]
-    if {[dict size $values]} {
-      incr other_edge
-    }
-  }
-  if {![dict size $values]} {
     lappend unclocked $name
     continue
   }
@@ -204,9 +203,6 @@ foreach sink $sinks {
 }
 if {[llength $unclocked]} {
   problem "[llength $unclocked] clock pins get no clock, among them [lrange $unclocked 0 4]"
-}
-if {$other_edge} {
-  puts $stream "note\t$other_edge gated registers measured on the edge that passes their clock gate"
 }
 
 # PER CLOCK
