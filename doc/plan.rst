@@ -412,7 +412,9 @@ stage builds, in this order:
 - No clock gate drives registers in more than one region. A gate whose
   registers span several regions is copied once for each further region, with
   the same clock, enable and test-enable nets, and every gate stands at the
-  median of its registers. The copies are logically the same gate.
+  median of its registers. The copies are logically the same gate. Each gate
+  keeps the region of its registers for the tap step, even where legalization
+  moves it into the next band's row.
 - Each region gets a tap buffer (BUFx16f) at the median of its sinks:
   registers, clock gates and the macro clock pins that face that side.
 - The trunk is a binary tree of BUFx16f cells beside the spine on the
@@ -420,7 +422,8 @@ stage builds, in this order:
   the quarter heights, each of those feeds two more, and the last level has
   one buffer a band, which drives the band's two taps. Every path from the
   root to a band has the same wire length. The trunk nets are routed at twice
-  the normal spacing on every layer.
+  the normal spacing on M4 to M7. On M2 and M3, where they only reach the
+  trunk buffers' pins beside the supply rails, they keep the normal spacing.
 - The tree builder works only below the taps, on each tap net and each gated
   net, with clusters of at most 20 registers within 20 um. It sizes wires with
   26 ohm/um and 0.17 fF/um, the resistance that the extracted clock nets of
@@ -430,10 +433,17 @@ stage builds, in this order:
 - Registers left on upper tree nets get a leaf buffer of their own, and a
   leaf whose registers span more than 30 um gets a buffer for each group of
   at most 20 um.
-- Leaves more than 45 ps ahead of their domain's latest register leaf get a
-  delay buffer, in up to four rounds. Then the earlier tree gets buffers at
-  its root until the mean leaf latencies of the two trees are within 30 ps,
-  for the shift-mode paths between the domains.
+- Leaves more than 30 ps ahead of their domain's latest register leaf get a
+  delay buffer (BUFx4, about 26 ps at SS), in up to four rounds; a clock gate
+  that drives registers alone counts as a leaf and gets its delay buffer in
+  front of its clock input. Each leaf is timed on the edge that its
+  registers act on, so the falling-edge launch registers count with the
+  falling edge, which is slower through the multiplexer and the buffers.
+- Each clock multiplexer's scan_clk input gets a BUFx12f driver beside it.
+  Then the tree whose sinks lie earlier in shift gets delay buffers in front
+  of its scan driver, one at a time and at most four, while that narrows the
+  spread of scan_clk over both trees' sinks; a buffer that widens it comes
+  out again. The functional clocks do not pass these buffers.
 
 After the tree the scan chains are reordered by leaf clock net
 (``flow/scan_restitch.tcl``), and timing repair follows with the constraints
@@ -476,10 +486,9 @@ three corners. The plan removes or bounds each source:
   the launch flop.
 - Clock trees: every gated tree is local to one region and hangs from its
   region's tap, so registers that exchange data see a small skew.
-- Repairs: the last hold repair runs at global route. The ECO on extracted
-  parasitics (``make eco``) would repair hold again with the room left under
-  8% as its limit and stop if the share passed it, but it is not yet in the
-  chain to the final database.
+- Repairs: hold is repaired at global route, and again by the ECO stage on
+  the routed database's extracted parasitics (``flow/6_3_eco.tcl``), with the
+  room left under 8% as its limit; the stage stops if the share reaches 8%.
 - Ports: sf_sync has a 0 ps minimum input delay and tx_* a -20 ps minimum
   output delay, so their registers may need a few buffers.
 

@@ -57,8 +57,11 @@ foreach {port mux} {core_clk u_core_clock_mux.u_mux host_clk u_host_clock_mux.u_
 # No clock gate drives registers in more than one clock region. A gate whose registers span
 # several gets a copy for each further region, with the same enables, so that every gated tree
 # is local and hangs from its own region's tap. Each gate stands at the median of its registers.
+# Each gate's region is kept for the tap step: legalization can move a gate whose registers lie
+# at a band edge into the next band's row.
 clock_regions
 set clones 0
+set gate_region [dict create]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set groups {}
@@ -99,6 +102,7 @@ foreach inst [$block getInsts] {
     set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
     $gate setLocation [median $xs] [median $ys]
     $gate setPlacementStatus PLACED
+    dict set gate_region [$gate getName] $region
   }
 }
 global_connect
@@ -133,7 +137,13 @@ foreach {root side mux} {host_domain_clk west u_host_clock_mux.u_mux core_domain
   set regions {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    dict lappend regions [inst_region [$iterm getInst]] $iterm
+    set inst [$iterm getInst]
+    if {[dict exists $gate_region [$inst getName]]} {
+      set region [dict get $gate_region [$inst getName]]
+    } else {
+      set region [inst_region $inst]
+    }
+    dict lappend regions $region $iterm
   }
 
   # Region taps
@@ -380,36 +390,87 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_leaves $cts_balance_rounds {estimate_parasitics -placement} clkdelay
 
-# TREE MATCHING
-# In shift mode scan_clk reaches every register through both trees, so paths between the
-# domains see the difference of their insertions. The earlier tree gets buffers at its root until
-# the mean leaf latencies lie within the window.
-proc mean_leaf_latency {clock root} {
-  set latencies [lmap leaf [tree_leaves [[ord::get_db_block] findNet $root] 1] {
-    set driver [[[lindex $leaf 0] getFirstOutput] getInst]
-    lindex [pin_latency [get_pins [$driver getName]/Y] $clock ss] 1
-  }]
-  expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
-}
-for {set step 0} {$step < $cts_match_buffers} {incr step} {
-  sta::worst_slack_cmd max
-  set host_mean [mean_leaf_latency host_clk host_domain_clk]
-  set core_mean [mean_leaf_latency core_clk core_domain_clk]
-  puts [format "cts: mean leaf latency host %.1f ps, core %.1f ps" $host_mean $core_mean]
-  if {abs($host_mean - $core_mean) < $cts_match_window} break
-  set root [expr {$host_mean < $core_mean ? "host_domain_clk" : "core_domain_clk"}]
-  set net [$block findNet $root]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+# SCAN CLOCK ENTRY AND TREE MATCHING
+# In shift scan_clk reaches every sink through both trees, and the clock report holds its spread
+# over all of them, each at the edge it acts on, to the skew limit. Each multiplexer's scan input
+# first gets a driver of its own beside it: a slow edge there widens the gap between the
+# multiplexer's rising and falling delays, which only the negative-edge registers see (12 ps at
+# SS in run trunk-route). Then the tree whose sinks lie earlier gets delay buffers in front of its
+# scan driver, one at a time, while that narrows the spread over both trees. The functional clocks
+# do not pass there. Ranges are late latencies at SS on placement parasitics.
+proc scan_sink_range {root} {
+  set low {}
+  set high {}
+  foreach entry [tree_nets [[ord::get_db_block] findNet $root] 1] {
+    foreach iterm [lindex $entry 1] {
+      set pin [iterm_pin $iterm]
+      set latency [pin_latency $pin scan_clk ss [sink_edge [[[$iterm getInst] getMaster] getName]]]
+      if {![llength $latency]} {
+        error "cts: scan_clk does not reach [get_full_name $pin]"
+      }
+      set late [lindex $latency 1]
+      if {![llength $low] || $late < $low} {
+        set low $late
+      }
+      if {![llength $high] || $late > $high} {
+        set high $late
+      }
     }
   }
-  lassign [[[$net getFirstOutput] getInst] getLocation] x y
-  insert_buffer -buffer_cell $cts_root_buffer -load_pins $loads \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkmatch
-  estimate_parasitics -placement
+  list $low $high
 }
+proc scan_ranges {} {
+  sta::worst_slack_cmd max
+  set ranges [dict create host [scan_sink_range host_domain_clk] core [scan_sink_range core_domain_clk]]
+  lassign [dict get $ranges host] host_low host_high
+  lassign [dict get $ranges core] core_low core_high
+  dict set ranges spread [expr {max($host_high, $core_high) - min($host_low, $core_low)}]
+  puts [format "cts: scan_clk at SS, host %.1f to %.1f ps, core %.1f to %.1f ps, spread %.1f ps" \
+    $host_low $host_high $core_low $core_high [dict get $ranges spread]]
+  return $ranges
+}
+set scan_drivers [dict create]
+foreach {tree mux} {host u_host_clock_mux.u_mux core u_core_clock_mux.u_mux} {
+  set inst [$block findInst $mux]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $cts_scan_buffer -load_pins [get_pins $mux/B1] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkscan
+  dict set scan_drivers $tree [[[[$inst findITerm B1] getNet] getFirstOutput] getInst]
+}
+estimate_parasitics -placement
+set ranges [scan_ranges]
+set match_buffers 0
+for {set step 0} {$step < $cts_match_buffers} {incr step} {
+  lassign [dict get $ranges host] host_low host_high
+  lassign [dict get $ranges core] core_low core_high
+  set tree [expr {$host_low + $host_high < $core_low + $core_high ? "host" : "core"}]
+  set driver [dict get $scan_drivers $tree]
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell $cts_delay_buffer -load_pins [get_pins [$driver getName]/A] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkmatch
+  set buffer [[[$driver findITerm A] getNet] getFirstOutput]
+  set buffer [$buffer getInst]
+  estimate_parasitics -placement
+  set next [scan_ranges]
+  if {[dict get $next spread] < [dict get $ranges spread]} {
+    set ranges $next
+    incr match_buffers
+    continue
+  }
+  # The buffer widened the spread: it comes out again, and the matching ends.
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  set input [$driver findITerm A]
+  $input disconnect
+  $input connect $input_net
+  [$buffer findITerm A] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  estimate_parasitics -placement
+  set ranges [scan_ranges]
+  break
+}
+puts "cts: $match_buffers scan_clk matching buffers"
 
 # LEGALIZATION
 detailed_placement

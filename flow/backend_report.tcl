@@ -1,15 +1,18 @@
-# Latency of the rising clock edge at one clock pin, {min max} in ps at one corner, or {} where
-# the clock does not reach it.
-proc pin_latency {pin clock corner} {
+# Latency of one clock edge at one clock pin, {min max} in ps at one corner, or {} where the
+# clock does not reach it: the rising edge unless told, less the edge's own time. The trees
+# invert nowhere, so the edge at the pin is the source's.
+proc pin_latency {pin clock corner {transition rise}} {
   set vertex [lindex [$pin vertices] 0]
+  set mark [expr {$transition eq "rise" ? "\\^" : "v"}]
+  set edge_time [[sta::find_clock $clock] time $transition]
   set latency {}
   foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
+    set paths [$vertex path_iterator $transition $side]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> path_corner path_clock] &&
+      if {[regexp "^\\S+ (\\S+) \\S+ (\\S+) $mark \\(clock prop" [$path tag] -> path_corner path_clock] &&
           $path_corner eq $corner && $path_clock eq $clock} {
-        lappend latency [sta::time_sta_ui [$path arrival]]
+        lappend latency [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]
         break
       }
     }
@@ -18,8 +21,15 @@ proc pin_latency {pin clock corner} {
   expr {[llength $latency] == 2 ? $latency : {}}
 }
 
-# Insertion and skew of each functional clock at every corner, registers and macro pins apart
-# and together. Late latencies are compared, so skew is the spread of the tree itself.
+# The clock edge that a sink acts on: falling for the negative-edge registers and the lockup
+# latches (open while the clock is low), rising for the rest and the macros.
+proc sink_edge {master_name} {
+  expr {[regexp {^(DFFL|SDFL|DLL)} $master_name] ? "fall" : "rise"}
+}
+
+# Insertion and skew of each clock at every corner, registers and macro pins apart and together,
+# each sink at the edge it acts on. Late latencies are compared, so skew is the spread of the tree
+# itself.
 proc report_clock_tree {stage} {
   global report_dir macro_master macro_clock_pins clock_insertion_max clock_skew_max
   sta::worst_slack_cmd max
@@ -36,9 +46,10 @@ proc report_clock_tree {stage} {
   foreach pin [sta::all_registers -clock_pins] {
     set master [get_property [$pin instance] ref_name]
     if {$master ne $macro_master && ![string match ICG* $master]} {
-      lappend register_pins $pin
+      lappend register_pins [list $pin [sink_edge $master]]
     }
   }
+  set macro_pins [lmap pin $macro_pins {list $pin rise}]
 
   set lines [list [format "%-9s %-7s %-9s %6s %8s %8s %8s %8s" clock corner sinks count min_ps max_ps skew_ps early_ps]]
   set problems {}
@@ -48,8 +59,9 @@ proc report_clock_tree {stage} {
       foreach {kind pins} [list registers $register_pins macros $macro_pins] {
         set late {}
         set early {}
-        foreach pin $pins {
-          set latency [pin_latency $pin $clock $corner]
+        foreach entry $pins {
+          lassign $entry pin edge
+          set latency [pin_latency $pin $clock $corner $edge]
           if {[llength $latency]} {
             lappend early [lindex $latency 0]
             lappend late [lindex $latency 1]
@@ -66,6 +78,10 @@ proc report_clock_tree {stage} {
       set low [tcl::mathfunc::min {*}$all]
       set high [tcl::mathfunc::max {*}$all]
       lappend lines [format "%-9s %-7s %-9s %6d %8.1f %8.1f %8.1f" $clock $corner all [llength $all] $low $high [expr {$high - $low}]]
+      # scan_clk in shift is held to the skew limit over both trees, as in the clock report.
+      if {$corner eq "ss" && $clock eq "scan_clk" && $high - $low > $clock_skew_max} {
+        lappend problems [format "%s skew %.1f ps over %d ps" $clock [expr {$high - $low}] $clock_skew_max]
+      }
       if {$corner eq "ss" && $clock ne "scan_clk"} {
         if {$high > $clock_insertion_max} {
           lappend problems [format "%s insertion %.1f ps over %d ps" $clock $high $clock_insertion_max]
@@ -80,7 +96,8 @@ proc report_clock_tree {stage} {
   # Slew at the sinks, the worst over the corners loaded.
   set worst 0.0
   set worst_pin ""
-  foreach pin [concat $register_pins $macro_pins] {
+  foreach entry [concat $register_pins $macro_pins] {
+    set pin [lindex $entry 0]
     set slew [get_property $pin slew_max]
     if {$slew > $worst} {
       set worst $slew

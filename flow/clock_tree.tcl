@@ -38,14 +38,18 @@ proc tree_nets {root through_gates} {
 }
 
 # TREE LEAVES
-# Leaves are the tree's buffers that drive registers alone. A net that also feeds buffers or
-# clock gates lies a level up, and delaying it would delay all below it.
-proc tree_leaves {root through_gates} {
+# Leaves are the tree's buffers that drive registers alone, and where asked the clock gates that
+# drive registers alone too (a gate copy with a few registers beside it, which the tree builder
+# leaves unbuffered). A net that also feeds buffers or clock gates lies a level up, and delaying
+# it would delay all below it.
+proc tree_leaves {root through_gates {gate_leaves 0}} {
   set leaves {}
   foreach entry [tree_nets $root $through_gates] {
     lassign $entry net registers branches
     set driver [$net getFirstOutput]
-    if {[llength $registers] && !$branches && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} continue
+    set kind [[[$driver getInst] getMaster] getName]
+    if {[llength $registers] && !$branches && ([string match BUF* $kind] || ($gate_leaves && [string match ICG* $kind]))} {
       lappend leaves [list $net {*}[[$driver getInst] getLocation]]
     }
   }
@@ -98,9 +102,36 @@ proc median {values} {
   lindex [lsort -integer $values] [expr {[llength $values] / 2}]
 }
 
+# LEAF LATENCY
+# The late latency at a leaf driver's output at SS, on the edges that its sinks act on (the
+# latest of them where a leaf drives registers of both edges), or {} where the clock does not
+# reach it.
+proc leaf_latency {net clock} {
+  set output [$net getFirstOutput]
+  set driver [$output getInst]
+  set edges {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend edges [sink_edge [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  set latest {}
+  foreach edge [lsort -unique $edges] {
+    set latency [lindex [pin_latency [get_pins [$driver getName]/[[$output getMTerm] getName]] $clock ss $edge] 1]
+    if {![llength $latency]} {
+      return {}
+    }
+    if {![llength $latest] || $latency > $latest} {
+      set latest $latency
+    }
+  }
+  return $latest
+}
+
 # LEAF BALANCING
-# A leaf whose driver sees the clock more than the window ahead of its domain's latest register
-# leaf gets a delay buffer in front of it, one a round, and the parasitics are estimated again by
+# A leaf whose driver (a buffer, or a clock gate that drives registers alone) sees the clock, on
+# the edges its sinks act on, more than the window ahead of its domain's latest register leaf
+# gets a delay buffer in front of it, one a round, and the parasitics are estimated again by
 # the command given. (Balancing on the latest arrival at the leaf's registers instead left the
 # core tree's skew at global route 30 ps worse in one trial.) A macro's own leaf may be raised
 # too, but never sets the mark, since one late macro would drag every register up to it. Returns
@@ -115,10 +146,10 @@ proc balance_leaves {rounds parasitics name} {
     sta::worst_slack_cmd max
     foreach {clock root} {host_clk host_domain_clk core_clk core_domain_clk} {
       set arrivals {}
-      foreach leaf [tree_leaves [$block findNet $root] 1] {
+      foreach leaf [tree_leaves [$block findNet $root] 1 1] {
         lassign $leaf net x y
         set driver [[$net getFirstOutput] getInst]
-        set latency [lindex [pin_latency [get_pins [$driver getName]/Y] $clock ss] 1]
+        set latency [leaf_latency $net $clock]
         if {![llength $latency]} {
           error "$name: $clock does not reach [$driver getName]"
         }
@@ -139,7 +170,8 @@ proc balance_leaves {rounds parasitics name} {
       foreach entry $arrivals {
         lassign $entry driver latency x y macro
         if {$latency < $latest - $cts_leaf_window} {
-          insert_buffer -buffer_cell $cts_delay_buffer -load_pins [get_pins [$driver getName]/A] \
+          set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+          insert_buffer -buffer_cell $cts_delay_buffer -load_pins [get_pins [$driver getName]/$input] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${name}_$total
           incr total
           incr inserted

@@ -254,7 +254,8 @@ proc restitch_scan_chains {} {
       if {[clock_domain $inst] ne $domain} {
         error "restitch: [$inst getName] on $domain chain $chain is clocked from [clock_domain $inst]"
       }
-      set latency [pin_latency [sta::find_pin "[$inst getName]/CLK"] ${domain}_clk $restitch_corner]
+      set latency [pin_latency [sta::find_pin "[$inst getName]/CLK"] ${domain}_clk $restitch_corner \
+        [sink_edge [[$inst getMaster] getName]]]
       if {![llength $latency]} {
         error "restitch: ${domain}_clk does not reach [$inst getName]"
       }

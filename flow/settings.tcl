@@ -105,12 +105,15 @@ set cts_delay_buffer BUFx4_ASAP7_75t_SL
 set cts_macro_buffer BUFx24_ASAP7_75t_SL
 # Distance of each macro clock buffer from the macro's pin edge, in um.
 set cts_macro_buffer_offset 4.0
-set cts_leaf_window 45
+# A leaf further ahead of its domain's latest leaf than this gets a delay buffer (about 26 ps at
+# SS, so the window stays above one buffer's delay and no leaf is pushed past the latest), in ps.
+set cts_leaf_window 30
 # A leaf whose registers span more than this (dx + dy, um) is split into groups of the second.
 set cts_leaf_spread 30
 set cts_leaf_cluster 20
 set cts_balance_rounds 4
-set cts_match_window 30
+# The scan input driver beside each clock multiplexer, and the most delay buffers in front of one.
+set cts_scan_buffer BUFx12f_ASAP7_75t_SL
 set cts_match_buffers 4
 set clock_insertion_max 350
 set clock_skew_max 80
