@@ -1,5 +1,5 @@
 set sync_inputs [get_pins {*meta_q*/D}]
-set descriptor_outputs [get_pins {*desc_entry_q*/QN}]
+set descriptor_entries [get_cells {*desc_entry_q*}]
 set descriptor_captures [get_pins {*next_desc_*/D}]
 
 # SYNCHRONIZERS
@@ -17,9 +17,8 @@ set_false_path -hold -from [get_clocks core_clk] -to $sync_inputs
 # DESCRIPTOR QUEUE
 # An entry is written before the write pointer publishes its superframe, and the core samples
 # it only after that pointer has crossed, so the bus is stable when captured. The exceptions take
-# host_clk's launches alone: in shift both ends run on scan_clk, and those paths keep their
+# core_clk's captures alone: in shift both ends run on scan_clk, and those paths keep their
 # setup and hold checks and their repair.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks host_clk] -through $descriptor_outputs \
-  -to $descriptor_captures
+set_max_delay 1000 -ignore_clock_latency -from $descriptor_entries -to [get_clocks core_clk]
 # Stable at capture, so it has no hold requirement.
-set_false_path -hold -from [get_clocks host_clk] -through $descriptor_outputs -to $descriptor_captures
+set_false_path -hold -from $descriptor_entries -to [get_clocks core_clk]
