@@ -1,6 +1,5 @@
 set sync_inputs [get_pins {*meta_q*/D}]
 set descriptor_entries [get_cells {*desc_entry_q*}]
-set descriptor_captures [get_pins {*next_desc_*/D}]
 
 # SYNCHRONIZERS
 # host_clk and core_clk have no fixed phase. Each single-bit crossing (Gray pointers, flush
