@@ -184,7 +184,7 @@ database with its extracted parasitics).
      - Carry the region of each gate from the copy step to the tap step, or hold the median
        inside the region by a row and stop the stage when a gate's region differs from its
        registers'.
-     - open
+     - The region is carried (commit 41461b2). Run edge-route builds its taps from it.
    * - CK-2
      - The tree matching brings the mean leaf latencies of the two trees within 30 ps, but in
        shift the 80 ps limit binds the spread over every sink of both. With both trees near
@@ -196,7 +196,9 @@ database with its extracted parasitics).
      - medium
      - Match on the earliest and latest sinks of both trees together, with a routing margin
        under 80 ps, and let the stage report flag scan_clk as it does core_clk and host_clk.
-     - ``make clock-report`` on the final database (shift mode). Flow: open.
+     - Commit 41461b2: the matching works on scan_clk's earliest and latest sinks of both
+       trees at their active edges, with buffers on the scan path only, and the stage report
+       flags scan_clk. ``make clock-report``, run edge-route: 51.9 ps at SS in shift.
    * - CK-3
      - scan_clk enters at the south port and runs to both clock multiplexers at mid-height on
        the west and east edges, and the plan budgets that path nowhere. At SS the latest
@@ -212,7 +214,7 @@ database with its extracted parasitics).
        shift to the 80 ps skew over every sink of both trees, with the offset between the
        trees' means reported (the plan, "Clock trees").
      - ``make clock-report``, run trunk-route: the insertion check passes, and scan_clk's
-       skew of 90.0 ps at SS fails and stands in ``signoff/pending`` (CK-2).
+       skew of 90.0 ps at SS failed (CK-2). Run edge-route: both pass.
    * - CK-4
      - In ``flow.sdc`` the hold exception on the descriptor entries is set from the cells
        (``-from $descriptor_entries``), so it also removes the scan_clk paths from
@@ -226,7 +228,9 @@ database with its extracted parasitics).
      - low
      - Limit the hold exception to ``-from [get_clocks host_clk]``, as the synchronizer
        exceptions already are, so that the flow repairs the scan_clk paths.
-     - Sign-off hold in shift at FF, and the hold-buffer report. Flow: open.
+     - Commits f5da603 and d846b5a: the exceptions take host_clk's launches (the flow of run
+       edge-route) and then, in the form that sign-off matches, core_clk's captures, so the
+       scan_clk paths keep their checks in the flow. Sign-off slack in shift, run edge-route.
    * - CK-5
      - The flow measures only the rising edge at every sink (``pin_latency`` in the stage
        report, ``balance_leaves``, the tree matching and the restitch order), while the
@@ -242,7 +246,8 @@ database with its extracted parasitics).
      - low
      - Measure each sink at its active edge, as the sign-off latencies do, in the stage
        report, the balancing, the matching and the restitch.
-     - ``make clock-report`` on the final database. Flow: open.
+     - Commit 41461b2 for the flow; commit e6e95f1 for the clock report's shift session, which
+       had timed gated registers on the wrong edge. ``make clock-report``, run edge-route.
    * - CK-6
      - At exactly 8.00% the ECO stage passes its own check (``share > 0.08``), while the
        hold-buffer report fails (``share >= 0.08``), and the requirement says "under 8%".
@@ -250,4 +255,4 @@ database with its extracted parasitics).
        (CORE WELLTAP), fillers and decaps (CORE SPACER) and the macros out of the cell area.
      - low
      - Stop the ECO stage at ``share >= hold_area_share_max``.
-     - The hold-buffer report (``make hold-buffers``).
+     - Commit c408853. The hold-buffer report (``make hold-buffers``).

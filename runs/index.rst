@@ -130,3 +130,25 @@ overflow and DRC columns stay empty until a clock tree and routing exist.
      - 0
      - 7,078
      - ``third_route.rst``
+   * - edge-route
+     - f5da603 (clean clone), sign-off again at 6f9ab5b
+     - 40
+     - full ``make signoff`` from a clean clone, SIGNOFF PASS
+     - +80.5 (sign-off, SS)
+     - 0
+     - +7.3 at FF (sign-off)
+     - 0
+     - 0
+     - 7,102.1
+     - ``fourth_route.rst``
+   * - release-route
+     - de034ff (clean clone), ECO again at d3f9d4e
+     - 40
+     - ECO stage (stopped, 132 routing violations)
+     - +105.2 / +30.3 (global route)
+     - 0 / 0
+     - +9.9 at FF (global route)
+     - 0
+     - 0 (before the ECO)
+     -
+     - ``fourth_route.rst``

@@ -13,54 +13,63 @@ superframe start flagged. A scan shift mode runs every flop from scan_clk.
 The pictures are the placed design (`make picture`, run place-w40), with host
 logic on the west, the macro spine in the middle and core logic and the gather
 network on the east, and the routed design (`make layout_picture`, run
-trunk-route).
+edge-route).
 
-## Status
+## Release 1.0
 
-The block is not signed off. The run of record is run trunk-route
-(`runs/third_route.rst`): a full `make signoff` from a clean clone of commit
-b030863 beside the locked files, with the sign-off command run a second time
-on the same build at commit 13fcc74 once the hand-off views had been
-refreshed from it. Its verdict is SIGNOFF OPEN: 28 checks pass and
-electrical is open. Setup, hold, the functional clock trees, the port
-registers' clock and the clock-pin slew now pass. Two items stay open, each in
-`signoff/pending` with its figure and cause:
+Release 1.0 is the commit that adds this section (tagged `release-1.0`). It
+is signed off by run edge-route (`runs/fourth_route.rst`), whose figures are
+below. The flow ran from a clean clone of commit f5da603 beside the locked
+files, and `signoff run` ran on that build at commit 6f9ab5b. Between the two
+commits the flow's inputs differ only in the form of two descriptor
+exceptions in `constraints/crossings.sdc`, which cover the same 61 paths in
+OpenSTA (sign-off matched only the new form), and the rest of the change is
+the refreshed hand-off copies and an empty `signoff/pending`. The verdict is
+SIGNOFF PASS, with 29 checks passed and frozen, antenna, levels, faults and
+record having nothing to judge. Every project check on that database passes.
 
-- electrical: 5 pins over the 320 ps slew limit at SS, worst 340.8 ps. The
-  ECO stage that repairs them on extracted parasitics is out of the chain,
-  since its incremental route left 122 violations.
-- own clock report: scan_clk in the shift mode has 90.0 ps of skew at SS over
-  both trees (limit 80), though their mean arrivals are 4.4 ps apart.
+What is not closed:
 
-The figures below are from run trunk-route unless the source says otherwise.
+- Reproduction. Run release-route, a clean `make signoff` at commit de034ff
+  (the flow of f5da603 with the new exception form), stopped in the ECO stage:
+  its incremental route left 132 violations after a scan-enable pin lost its
+  access point (DRT-1231), and the stage run again at commit d3f9d4e, which
+  routed the whole block again from its guides, left the same 132. Synthesis
+  of the two runs differed, so their databases differ from global placement
+  on. The flow at the release commit therefore has one clean run to GDS and
+  one that stops in the ECO stage.
+- Estimates. The macros have a typical timing view only, read at every
+  corner with a 10% derate, and a stated power of 2 mW, so every timing
+  figure on a path to or from a macro, the power and the IR drop are
+  estimates.
+
+The figures below are from run edge-route unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 16 symbols per core cycle | 16.0 | sign-off bench, run trunk-route |
-| Cells | about 48,000 | 49,781 at synthesis (window 40), 53,062 routed | run trunk-route |
-| Utilization at synthesis | 52% | 52.3% of the held outline (59.1% after routing) | run trunk-route |
-| Outline | 4:1 strip, long edges west and east | core 66.474 x 265.950 um, die 70.794 x 270.270 um, die_area_um2 = 19,133.5 | sign-off goals, run trunk-route |
-| Setup, core_clk and host_clk at SS | no negative slack | +34.0 ps | sign-off slack, run trunk-route |
-| Hold, both modes, SS/TT/FF | no negative slack | +5.3 ps at FF, +14.0 at TT, +27.6 at SS | sign-off slack, run trunk-route |
-| Hold buffers | under 8% of cell area, both modes, SS/TT/FF | 1.19% installed (84.1 um2, 37.4 of it on scan chains); required at most 0.23% in func and 0.62% in shift (FF) | `make hold-buffers`, run trunk-route |
-| Clock insertion, skew | 350 ps, 80 ps per domain, macro pins included | core 280.0 / 71.2 ps, host 278.0 / 73.5 ps at SS; scan_clk in shift 397.9 / 90.0 ps (pending) | `make checks` (clock report), run trunk-route |
-| Clock-pin slew at TT | 60 ps | pass (flow: 26.9 ps worst over the corners) | sign-off clocks, run trunk-route |
-| Port registers' clock | within 50 ps of the mean arrival | pass | sign-off clocks, run trunk-route |
-| Slew | 320 ps (Liberty) | 5 pins over at SS, worst 340.8 ps (pending) | sign-off electrical, run trunk-route |
-| SLVT share | at most 35% | 9.0% | own cell-mix check, run trunk-route |
-| Static IR drop | 2% per rail, 2 mW a macro | 1.68% VDD, 1.70% VSS (estimate: macro power from the stated 2 mW) | sign-off ir, run trunk-route |
-| Power | | 118.9 mW at TT on test=workload (estimate: macros at their stated power) | sign-off power, run trunk-route |
-| Routing | no marker, no open or short | routing check passes | sign-off routing, run trunk-route |
-| DRC, LVS | no class of error beyond a stock block's | pass | sign-off decks, run trunk-route |
-| Gate-level simulation | every run on both netlists | pass | sign-off gatesim, run trunk-route |
-| Scan shift | every chain | 8 chains, 8,235 flops shift at their length | `make checks`, run trunk-route |
+| Throughput | 16 symbols per core cycle | 16.0 | sign-off bench |
+| Cells | about 48,000 | 49,781 at synthesis (window 40), 53,309 routed | sign-off size, own cell-mix check |
+| Utilization at synthesis | 52% | 52.3% of the held outline (59.2% after routing) | flow, own cell-mix check |
+| Outline | 4:1 strip, long edges west and east | core 66.474 x 265.950 um, die 70.794 x 270.270 um, die_area_um2 = 19,133.5 | sign-off goals |
+| Setup, core_clk and host_clk at SS | no negative slack | +80.5 ps | sign-off slack |
+| Hold, both modes, SS/TT/FF | no negative slack | +7.3 ps (worst corner, FF) | sign-off slack |
+| Hold buffers | under 8% of cell area, both modes, SS/TT/FF | 1.25% installed (88.8 um2, 50.9 of it on scan chains, 870 buffers); required at most 0.18% in func and 0.46% in shift (FF) | `make hold-buffers` |
+| Clock insertion, skew | 350 ps, 80 ps per domain, macro pins included | core 282.5 / 51.9 ps, host 274.5 / 43.6 ps at SS; scan_clk in shift 51.9 ps over both trees | own clock report |
+| Clock-pin slew at TT | 60 ps | 24.1 ps | sign-off clocks |
+| Port registers' clock | within 50 ps of the mean arrival | 29.3 ps | sign-off clocks |
+| Slew, capacitance | Liberty's limits (320 ps slew) | pass | sign-off electrical |
+| SLVT share | at most 35% | 9.5% | own cell-mix check |
+| Static IR drop | 2% per rail, 2 mW a macro | 1.70% (11.9 mV) on the worse rail (estimate: macro power from the stated 2 mW) | sign-off ir |
+| Power | | 119.4 mW at TT on test=workload (estimate: macros at their stated power) | sign-off power |
+| Routing | no marker, no open or short | pass | sign-off routing |
+| DRC, LVS | no class of error beyond a stock block's | pass | sign-off decks |
+| Gate-level simulation | every run on both netlists | pass | sign-off gatesim |
+| Scan shift | every chain | 8 chains, 8,235 flops shift at their length | own scan-shift check |
+| DR-6 | scan_clk reaches every register through its clock gate | 96 gates pass | own DR-6 check |
 | Four-state check | no control output unknown after reset | pass on the RTL | `make xprop`, in CI |
-| Equivalence, RTL match, crossings, structure | pass | pass | sign-off logic, run trunk-route |
-| Coverage | 90% lines and branches | 99.1% lines, 98.6% branches | sign-off coverage, run trunk-route; in CI |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 caught (one of each proved equivalent) | sign-off mutants, run trunk-route (its own draw) |
-
-The macros have a typical timing view only, read at every corner with a 10%
-derate, so every timing figure on a path to or from a macro is an estimate.
+| Equivalence, RTL match, crossings, structure | pass | pass | sign-off logic |
+| Coverage | 90% lines and branches | 99.1% lines, 98.6% branches | sign-off coverage; in CI |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 caught (one of each survives, listed under weaknesses) | sign-off mutants (its own draw) |
 
 The locked limits plan 96,000 cells, where the requirements plan about 48,000.
 The sign-off size check only allows up to 1.5 times the planned count, so the
@@ -125,7 +134,7 @@ self-test. It ends with a passed and failed count and takes about 25 minutes.
 | `make picture` | the layout picture |
 | `make early` | signoff's early run on the placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan, layers |
-| `make eco` | the ECO on extracted parasitics, on the detailed-route database, outside the chain to the final database |
+| `make eco` | the ECO stage: extraction of the detailed-route database, then slew, hold and setup repair on it with an incremental route; fill reads its database |
 | `make cts`, `route`, `final`, `gds`, `views` | clock tree, routing, fill and final database, GDS, hand-off views in `build/flow/views/` |
 | `make handoff` | refreshes the committed text views and hold-buffer report in `handoff/` from the build |
 | `make signoff` | the flow to GDS, the sign-off command (recording `runs/signoff.csv`) and the project's own checks |
@@ -158,7 +167,7 @@ link to a folder outside the checkout.
 
 ## Known weaknesses
 
-- The mutant draws of commits ad86404 and 955a233 left two survivors that do not show at
+- The mutant draws of commits ad86404 and 955a233 and of run edge-route left two survivors that do not show at
   the ports: a read enable stuck high on one macro, which changes only power,
   and a head-word look-ahead stuck at "not available", which halves the read
   rate for one cycle after each read and is hidden by the four-word
@@ -199,19 +208,19 @@ link to a folder outside the checkout.
 - The Liberty models cover the functional mode only. Shift-mode timing at the
   chip needs the netlist, the SPEF and `handoff/ps_framer_shift.sdc`, whose
   port delays name a register clock pin inside the block.
-- The ECO on extracted parasitics (`flow/6_3_extract.tcl`, `flow/6_3_eco.tcl`,
-  `make eco`) is not in the chain to the final database. On the first
-  database of the new clock trunks it found no hold or setup miss, added 4
-  slew buffers, and its incremental route then left 122 violations (metal
-  spacing between trunk nets and the supply rails, after two pins without
-  access points), so fill reads the detailed-route database
-  (`runs/third_route.rst`).
-- The clock-architecture review (`doc/design_review.rst`, CK-1 to CK-6) left
-  open items: one clock-gate copy legalized across a band edge hangs from the
-  neighbouring region's tap (CK-1), tree matching balances the means only
-  (CK-2), the flow's own tree steps measure rising edges only (CK-5), and the
-  descriptor hold exception in `constraints/flow.sdc` also covers scan_clk
-  paths (CK-4).
+- Global-route parasitics read long nets light: on run trunk-route, nets of
+  10 fF and more came out 1.14 to 1.25 times their global-route wire
+  capacitance once extracted (1.4 to 1.57 at the 95th percentile), so the
+  repair at global route leaves some nets over the slew limit, whatever its
+  margin. The ECO stage on the extracted parasitics repairs them. Its
+  incremental route can stop on pins without access points (DRT-1231); it
+  then routes those nets again, four times at most, and fails after that
+  (`runs/fourth_route.rst`).
+- Sign-off's exceptions check found no path for the descriptor exceptions in
+  the form `-from [get_clocks host_clk] -through <entry outputs> -to <capture
+  pins>`, where OpenSTA times 61 paths under it; the constraints use the form
+  `-from <entries> -to [get_clocks core_clk]`, which covers the same paths in
+  the functional mode (commit d846b5a).
 - The domain test of a register by its clock net (`clock_domain` in
   `flow/scan_chain.tcl`) is written again in `scripts/check_floorplan.tcl` and
   `scripts/check_session.tcl`, so that the checks do not read the flow's
