@@ -8,13 +8,11 @@ on its east edge. It takes 256-bit AXI4-Stream beats on host_clk and sends 16
 symbols every core_clk cycle. The behaviour at the ports is specified in
 ``interface.rst``, and the floorplan and budgets are derived in ``plan.rst``.
 
-The block is not signed off (see `What is not signed off`_). Figures below
-name the run that produced them. Run trunk-route is the full ``make signoff``
-of commit b030863 from a clean clone, with a second sign-off pass on the same
-build at commit 13fcc74, recorded in ``runs/third_route.rst``. The hand-off
-files in ``handoff/`` were refreshed from that run's views. A figure that
-run trunk-route did not produce is still that of run second-route (the full
-``make signoff`` of commit 48886ef, ``runs/second_route.rst``) and says so.
+The block is signed off (see `Sign-off`_). Figures below name the run that
+produced them. Run edge-route is the full ``make signoff`` of commit f5da603
+from a clean clone, with the sign-off command run again on the same build at
+commit 6f9ab5b, which gave SIGNOFF PASS; ``runs/fourth_route.rst`` is its
+record. The hand-off files in ``handoff/`` are that run's views.
 
 Hand-off files
 ==============
@@ -74,8 +72,8 @@ The abstract obstructs M1 to M7 over the whole die, so chip routing crosses the
 block only on M8 and M9. Every signal pin is 0.024 um wide and reaches 0.216 um
 into the die, on M4 on the west and east edges and on M5 on the north and
 south edges. The positions below are pin centres from the die's lower left
-corner, as written in the abstract of run trunk-route's database. They are
-the same as in run second-route.
+corner, as written in the abstract of run edge-route's database. They are
+the same as in runs second-route and trunk-route.
 
 .. list-table::
    :header-rows: 1
@@ -165,14 +163,16 @@ constraints to be redone.
 
 The specification asks for 350 ps of insertion delay or less and 80 ps of
 skew or less in each domain, macro clock pins included, so that the neighbours
-can balance against the block. The functional trees of run trunk-route meet
-both at every corner. In the shift mode scan_clk drives both trees, and their
-spread at SS is 90.0 ps, so the shift-mode skew is still open (see `What is
-not signed off`_). The figures are the arrivals at every register and macro
-clock pin (early and late averaged) from the project's clock report (``make
-checks``), with extracted parasitics.
+can balance against the block. The trees of run edge-route meet both at every
+corner, and so does scan_clk in the shift mode, where it drives both trees
+(51.9 ps over every sink of both at SS, the trees' mean arrivals 1.8 ps
+apart). The figures are the arrivals at every register and macro clock pin
+(early and late averaged), each at the edge it acts on, from the project's
+clock report (``make checks``) with extracted parasitics. In shift the report
+reads them with scan_en free, because OpenSTA passes no rising edge through a
+clock gate whose test enable is held high.
 
-.. list-table:: Clock trees as built, run trunk-route (ps)
+.. list-table:: Clock trees as built, run edge-route (ps)
    :header-rows: 1
 
    * - Clock
@@ -184,73 +184,73 @@ checks``), with extracted parasitics.
      - Macro pins
    * - core_clk
      - SS
-     - 208.8
-     - 252.8
-     - 280.0
-     - 71.2
-     - 232.8 to 257.2
+     - 230.6
+     - 261.9
+     - 282.5
+     - 51.9
+     - 254.0 to 268.3
    * - core_clk
      - TT
-     - 165.6
-     - 199.6
-     - 218.6
-     - 53.1
-     - 184.5 to 203.4
+     - 182.5
+     - 207.2
+     - 225.3
+     - 42.8
+     - 201.3 to 213.9
    * - core_clk
      - FF
-     - 143.0
-     - 171.8
-     - 189.9
-     - 46.9
-     - 159.1 to 175.0
+     - 157.1
+     - 178.5
+     - 195.7
+     - 38.7
+     - 173.4 to 185.0
    * - host_clk
      - SS
-     - 204.5
-     - 247.6
-     - 278.0
-     - 73.5
-     - 234.2 to 254.7
+     - 230.9
+     - 257.9
+     - 274.5
+     - 43.6
+     - 252.8 to 258.5
    * - host_clk
      - TT
-     - 162.6
-     - 195.3
-     - 215.8
-     - 53.2
-     - 185.5 to 201.2
+     - 182.1
+     - 202.9
+     - 216.0
+     - 33.9
+     - 199.9 to 204.0
    * - host_clk
      - FF
-     - 140.8
-     - 168.0
-     - 187.6
-     - 46.8
-     - 159.6 to 173.0
+     - 156.6
+     - 174.0
+     - 187.5
+     - 30.9
+     - 171.9 to 175.5
    * - scan_clk (shift)
      - SS
-     - 307.9
-     - 359.3
-     - 397.9
-     - 90.0
-     - 328.2 to 354.5
+     - 336.3
+     - 366.8
+     - 388.2
+     - 51.9
+     - 359.7 to 374.0
    * - scan_clk (shift)
      - TT
-     - 244.4
-     - 284.1
-     - 317.0
-     - 72.5
-     - 260.1 to 281.0
+     - 265.5
+     - 289.3
+     - 308.3
+     - 42.8
+     - 284.2 to 296.8
    * - scan_clk (shift)
      - FF
-     - 211.3
-     - 244.8
-     - 275.5
-     - 64.2
-     - 224.4 to 242.3
+     - 228.4
+     - 248.8
+     - 267.0
+     - 38.7
+     - 244.7 to 256.3
 
 The Liberty models carry the insertion delay on the clock pins as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, with OCV applied. For a
-rising clock, on run trunk-route's database, they give core_clk 198.7 to
-278.0 ps at SS, 158.6 to 221.2 ps at TT and 137.6 to 192.4 ps at FF, and
-host_clk 194.4 to 274.6, 155.6 to 218.4 and 135.5 to 190.0 ps. The falling
+rising clock, on run edge-route's database, they give core_clk 218.7 to
+286.0 ps at SS, 174.4 to 228.2 ps at TT and 151.4 to 198.5 ps at FF, and
+host_clk 218.8 to 276.4, 174.0 to 218.7 and 150.5 to 190.0 ps. The falling
 edge is later, through the negative-edge macro launch registers.
 
 Port budgets
@@ -407,7 +407,7 @@ chain. The scan flops have an inverting output, so a chain may invert the data
 it carries. In functional operation scan_mode and scan_en must be tied or
 driven low.
 
-.. list-table:: Scan chains, run trunk-route
+.. list-table:: Scan chains, run edge-route
    :header-rows: 1
 
    * - Chain
@@ -417,27 +417,27 @@ driven low.
    * - 0
      - host
      - 987
-     - ``u_frame_buffer.gen_slice[0].write_launch_data_q[29]``
+     - ``u_frame_buffer.gen_slice[0].write_launch_data_q[8]``
    * - 1
      - host
      - 987
-     - ``u_frame_buffer.gen_slice[0].write_launch_data_q[8]``
+     - ``u_frame_buffer.gen_slice[0].write_launch_data_q[33]``
    * - 2
      - host
      - 986
-     - ``u_frame_buffer.gen_slice[0].write_launch_data_q[6]``
+     - ``u_frame_buffer.gen_slice[0].write_launch_data_q[7]``
    * - 3
      - host
      - 995
-     - ``u_frame_buffer.gen_slice[0].write_launch_data_q[3]``
+     - ``u_frame_buffer.gen_slice[0].write_launch_data_q[6]``
    * - 4
      - core
      - 1,068
-     - ``u_frame_buffer.gen_slice[0].read_launch_address_q[0]``
+     - ``u_frame_buffer.gen_slice[0].read_launch_address_q[3]``
    * - 5
      - core
      - 1,068
-     - ``u_frame_buffer.gen_slice[0].read_launch_address_q[4]``
+     - ``u_frame_buffer.gen_slice[0].read_launch_address_q[6]``
    * - 6
      - core
      - 1,078
@@ -445,31 +445,31 @@ driven low.
    * - 7
      - core
      - 1,066
-     - ``u_frame_buffer.gen_slice[0].read_launch_address_q[1]``
+     - ``u_frame_buffer.gen_slice[1].read_launch_address_q[2]``
 
 Each chain stays in its domain and starts at a falling-edge launch register by
 the macro spine. After the clock tree the chains are reordered by leaf clock
 net (``runs/scan_restitch.rst``). The project's scan shift simulation passes
 every chain at these lengths (8,235 flops) on the final netlist of run
-trunk-route.
+edge-route.
 
 Power
 =====
 
-.. list-table:: Power and IR drop, run trunk-route
+.. list-table:: Power and IR drop, run edge-route
    :header-rows: 1
 
    * - Figure
      - Value
      - Source
    * - Total power, TT, workload run, functional mode
-     - 118.9 mW (estimate)
+     - 119.4 mW (estimate)
      - sign-off power
    * - of which the twelve macros
      - 87.1 mW (estimate)
      - the register file's typical-only view
    * - of which clock, registers, logic
-     - 10.5, 9.8 and 11.5 mW
+     - 11.0, 9.8 and 11.5 mW
      - sign-off power
    * - Leakage, TT
      - 1.67 mW
@@ -484,8 +484,8 @@ Power
 The workload is the testbench's sustained run at 16 symbols per cycle. The
 macro figures rest on the register file's typical-only view and its stated
 2 mW, so the total and both drops are estimates. The figures are from the
-second sign-off pass of run trunk-route. The drop was computed with ideal
-supplies on the block's M7 straps and peaks at macro 9. At the chip the
+second sign-off pass of run edge-route. The drop was computed with ideal
+supplies on the block's M7 straps. At the chip the
 drop of the chip grid adds to the block's own, so the chip's share of the
 budget must leave this 2% to the block.
 
@@ -502,12 +502,12 @@ hold buffers counts at a corner when, at one of its exits, the worst hold
 slack at that corner less the chain's own delay at that corner is below zero.
 ``plan.rst`` states the rule exactly.
 
-The tables below are from the report on run trunk-route's database (cell
-area 7,078.0 um2). ``make hold-buffers`` also writes them as
+The tables below are from the report on run edge-route's database (cell
+area 7,102.1 um2). ``make hold-buffers`` also writes them as
 ``build/flow/reports/hold_buffers.rst``, which replaces them after the next
 run.
 
-.. list-table:: Hold-buffer area by cause, installed, run trunk-route (um2)
+.. list-table:: Hold-buffer area by cause, installed, run edge-route (um2)
    :header-rows: 1
 
    * - Mode
@@ -521,60 +521,60 @@ run.
      - Share of cell area
    * - func
      - SS
-     - 2.14
+     - 1.63
      - 0.00
-     - 37.40
-     - 27.96
-     - 16.64
-     - 84.14
-     - 1.19%
+     - 50.93
+     - 31.23
+     - 5.00
+     - 88.79
+     - 1.25%
    * - func
      - TT
-     - 2.14
+     - 1.63
      - 0.00
-     - 37.40
-     - 27.96
-     - 16.64
-     - 84.14
-     - 1.19%
+     - 50.93
+     - 31.23
+     - 5.00
+     - 88.79
+     - 1.25%
    * - func
      - FF
-     - 2.14
+     - 1.63
      - 0.00
-     - 37.40
-     - 27.96
-     - 16.64
-     - 84.14
-     - 1.19%
+     - 50.93
+     - 31.23
+     - 5.00
+     - 88.79
+     - 1.25%
    * - shift
      - SS
-     - 2.14
+     - 1.63
      - 0.00
-     - 37.40
-     - 27.96
-     - 16.64
-     - 84.14
-     - 1.19%
+     - 50.93
+     - 31.23
+     - 5.00
+     - 88.79
+     - 1.25%
    * - shift
      - TT
-     - 2.14
+     - 1.63
      - 0.00
-     - 37.40
-     - 27.96
-     - 16.64
-     - 84.14
-     - 1.19%
+     - 50.93
+     - 31.23
+     - 5.00
+     - 88.79
+     - 1.25%
    * - shift
      - FF
-     - 2.14
+     - 1.63
      - 0.00
-     - 37.40
-     - 27.96
-     - 16.64
-     - 84.14
-     - 1.19%
+     - 50.93
+     - 31.23
+     - 5.00
+     - 88.79
+     - 1.25%
 
-.. list-table:: Hold-buffer area by cause, required at the corner, run trunk-route (um2)
+.. list-table:: Hold-buffer area by cause, required at the corner, run edge-route (um2)
    :header-rows: 1
 
    * - Mode
@@ -590,82 +590,80 @@ run.
      - SS
      - 0.00
      - 0.00
-     - 1.53
+     - 1.02
      - 0.00
      - 0.00
-     - 1.53
-     - 0.02%
+     - 1.02
+     - 0.01%
    * - func
      - TT
      - 0.00
      - 0.00
-     - 3.16
+     - 4.18
      - 0.00
      - 0.00
-     - 3.16
-     - 0.04%
+     - 4.18
+     - 0.06%
    * - func
      - FF
      - 0.00
      - 0.00
-     - 6.63
+     - 12.25
      - 0.00
-     - 9.49
-     - 16.13
-     - 0.23%
+     - 0.20
+     - 12.45
+     - 0.18%
    * - shift
      - SS
      - 0.00
      - 0.00
-     - 1.53
+     - 1.02
+     - 16.84
+     - 0.00
+     - 17.86
+     - 0.25%
+   * - shift
+     - TT
+     - 0.51
+     - 0.00
+     - 4.18
+     - 17.96
+     - 0.00
      - 22.66
-     - 0.00
-     - 24.19
-     - 0.34%
-   * - shift
-     - TT
-     - 0.00
-     - 0.00
-     - 3.16
-     - 24.19
-     - 0.00
-     - 27.35
-     - 0.39%
+     - 0.32%
    * - shift
      - FF
      - 1.02
      - 0.00
-     - 6.63
-     - 26.43
-     - 9.49
-     - 43.58
-     - 0.62%
+     - 12.25
+     - 19.29
+     - 0.20
+     - 32.76
+     - 0.46%
 
 In the functional mode no crossing buffer is required, since the crossings
 carry no hold check. The scan-chain buffers are required there too, because
 the kit's scan flop checks hold on its scan input whatever scan_en is. The port
 buffers are required only in shift. FF sets the largest required area of every
-cause in both modes, 43.58 um2 (0.62%) in shift, about half of what is
+cause in both modes, 32.76 um2 (0.46%) in shift, about a third of what is
 installed.
 
-What is not signed off
-======================
+Sign-off
+========
 
-The first sign-off pass of run trunk-route ended SIGNOFF FAIL on electrical
-and rebuilt. Rebuilt failed only because ``handoff/`` still held the views of
-run second-route, and was fixed by refreshing ``handoff/`` from this run's
-views. Setup (+34.0 ps at SS) and hold (+5.3 ps at FF) pass, as do the
-sign-off clock checks, and the flow's own report gives a clock-pin slew of
-23.3 ps at TT. The second pass, on the same build with the refreshed views,
-ended OPEN, since its only failing check (electrical) is listed as pending. Each
-open item stands in ``signoff/pending`` with its figure.
+The first sign-off pass of run edge-route, at commit f5da603, failed on three
+checks that the second pass no longer fails: rebuilt (``handoff/`` still held
+run trunk-route's views), electrical (a pending row with nothing left under
+it) and exceptions (sign-off found no path for the descriptor exceptions in
+their first form, which OpenSTA times). The second pass, on the same build at
+commit 6f9ab5b with the refreshed views, an empty pending list and the
+exceptions in the form from the entries to core_clk, ended SIGNOFF PASS.
+Setup is +80.5 ps at SS and hold +7.3 ps at FF in both modes.
 
-- Slew: 5 pins over the 320 ps limit at SS in both modes, the worst 340.8 ps
-  (``_66163_/A``) and 335.3 ps on a slice write-address scan input.
-- Clock trees: scan_clk in the shift mode has 90.0 ps of skew at SS against
-  80 ps (307.9 to 397.9 ps, see `Clocks`_). The functional trees meet 350 ps
-  and 80 ps.
 - Every timing figure on a path to or from a macro rests on the register
   file's typical-only view, read at every corner with a 10% derate, and is an
   estimate. Power and IR drop are estimates for the same reason.
 - No Liberty model of the shift mode is written.
+- A second clean run of the same flow (run release-route, commit de034ff)
+  stopped in the ECO stage with 132 routing violations, so the flow does not
+  yet reproduce the hand-off on every run (``runs/fourth_route.rst``).
