@@ -193,6 +193,50 @@ mean arrival, power 119.4 mW, IR drop 1.70% (11.9 mV) on the worse rail
    PASS  mutants      2 of 2 items passed
    SIGNOFF PASS ps_framer: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+Worst paths
+-----------
+
+From the second pass's timing reports (run edge-route). The worst setup path
+at SS is a falling-edge write-data launch into macro 7, an estimate since the
+macro's view is typical only:
+
+.. code-block:: text
+
+   Startpoint: u_frame_buffer.gen_slice[1].write_launch_data_q[37]_reg
+               (falling edge-triggered flip-flop clocked by host_clk)
+   Endpoint: u_frame_buffer.gen_sram[7].u_sram.u_macro
+             (rising edge-triggered flip-flop clocked by host_clk)
+   Path Group: host_clk
+      ...
+                                 0.0103    1.2995   clock reconvergence pessimism
+                                -0.0500    1.2495   library setup time
+                                           1.2495   data required time
+   -------------------------------------------------------------------------------------
+                                           1.2495   data required time
+                                          -1.1691   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0805   slack (MET)
+
+The worst hold path at FF runs from an alignment register into a read-ahead
+entry:
+
+.. code-block:: text
+
+   [WARNING STA-1010] No common period was found between clocks core_clk and host_clk.
+   Startpoint: u_align.gen_slot[4].pattern_index_q[2]_reg
+               (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: u_read_ahead.gen_entry[0].word_q[181]_reg
+             (rising edge-triggered flip-flop clocked by core_clk)
+      ...
+                                -0.0128    0.1833   clock reconvergence pessimism
+                                 0.0046    0.1879   library hold time
+                                           0.1879   data required time
+   -------------------------------------------------------------------------------------
+                                           0.1879   data required time
+                                          -0.1952   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0073   slack (MET)
+
 Run release-route
 =================
 
