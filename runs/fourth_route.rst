@@ -268,6 +268,13 @@ tried on the same routed database:
   incremental global route's guides (commit d3f9d4e): 19,579 violations at
   the first iteration, 132 from the fifth to the 64th.
 
-So the violations come from the ECO's placement around those cells, not from
-the old wires, and the cause is not yet found. The retry went back to the
+So the violations come from the ECO's changes, not from the old wires. On the
+failed database, two of the added slew buffers (``wire11096`` and
+``wire11097``, at x = 24.5 and 24.2 um, y = 50.5 and 90.2 um) stand at the
+spine's west edge, where the bank buses cross the spine on M6. Their nets
+and their neighbours' carry most of the violations: ``net11087`` (37) and
+``net11088`` (19) are their outputs, and ``net6227`` (53), ``_03293_`` (16)
+and ``_05760_`` (15) are driven from cells beside them. Keeping the ECO's
+buffers out of that edge, or routing their nets off M6, is the next step;
+neither was tried. The retry went back to the
 single net (commit 3c4d5c8). The run stopped there; it has no sign-off.
