@@ -17,7 +17,7 @@ edge-route).
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section (tagged `release-1.0`). It
+Release 1.0 is the commit tagged `release-1.0`. It
 is signed off by run edge-route (`runs/fourth_route.rst`), whose figures are
 below. The flow ran from a clean clone of commit f5da603 beside the locked
 files, and `signoff run` ran on that build at commit 6f9ab5b. Between the two
