@@ -76,6 +76,15 @@ yosys rename -wire -suffix _reg
 map_cells
 hilomap -hicell {*}$synth_tie_high -locell {*}$synth_tie_low
 insbuf -buf {*}$synth_buffer
+# Register outputs that synthesis found constant or equal to another register keep their wires
+# (the keep attribute above), and insbuf then drives each from a tie cell or from the other
+# register through a buffer that nothing reads. Which tie cell serves which of those wires varies
+# from run to run, so the dead buffers, their wires and their tie cells are removed: the netlist
+# is then the same in every run (with YOSYS_MAX_THREADS=1 from flow/flow.mk for ABC's order).
+lassign $synth_buffer buffer_cell buffer_in buffer_out
+setattr -unset keep t:$buffer_cell %co1:+\[$buffer_out\] w:* %i
+opt_clean -purge
+opt_clean -purge
 check -assert -mapped
 
 # SUMMARY

@@ -123,44 +123,8 @@ dict for {name net} $nets {
 puts [format "eco: %d cells added or resized, %d nets to route again" [llength $changed] [dict size $nets]]
 global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt
 
-# ROUTING AND FILL
-# The router can stop on a pin that it finds no access point for (DRT-1231), on a net whose old
-# wires block it. That net's wires go too, and the router runs again, a few times at most.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/6_3_eco_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]
-  set router_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $router_log -> pin_name]} {
-    error "eco: detailed route stopped: $message"
-  }
-  # The router prints the database's names, escapes included.
-  set slash [string last / $pin_name]
-  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "eco: no instance for $pin_name"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  puts "eco: no access point at $pin_name, routing [$net getName] again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-if {![design_is_routed -verbose]} {
-  error "eco: nets are left unrouted"
-}
-set stream [open $report_dir/6_3_eco_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-close $stream
-if {$violations} {
-  write_db $out_dir/6_3_eco_failed.odb
-  error "eco: $violations routing violations left, see $report_dir/6_3_eco_route_drc.rpt"
-}
-
-# CHECKS AND REPORTS
+# CHECKS
+# Detailed routing follows in a session of its own (flow/6_3_eco_route.tcl), which reads the
+# guides of this incremental global route from the database.
 check_placement -verbose
-report_backend_stage 6_3_eco
-
-write_db $out_dir/6_3_eco.odb
+write_db $out_dir/6_3_eco_placed.odb

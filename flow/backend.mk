@@ -43,8 +43,17 @@ $(FLOW_DIR)/6_3_detail_route.spef: $(HASH)/6_3_extract
 
 $(HASH)/6_3_eco: FORCE | $(FLOW_DIR)/6_3_detail_route.odb $(FLOW_DIR)/6_3_detail_route.spef
 	$(call input_hash,$@,$| flow/6_3_eco.tcl $(BACKEND_INPUTS))
-$(FLOW_DIR)/6_3_eco.odb: $(HASH)/6_3_eco
+$(FLOW_DIR)/6_3_eco_placed.odb: $(HASH)/6_3_eco
 	$(call run_stage,6_3_eco,$(OPENROAD) flow/6_3_eco.tcl)
+
+# The route runs in sessions of its own: exit status 3 means that the router met a pin without
+# an access point and that flow/6_3_eco_route.tcl listed its net to route again (four attempts).
+ECO_RETRY_LIST := $(FLOW_DIR)/reports/6_3_eco_route_nets.txt
+$(HASH)/6_3_eco_route: FORCE | $(FLOW_DIR)/6_3_eco_placed.odb
+	$(call input_hash,$@,$| flow/6_3_eco_route.tcl $(BACKEND_INPUTS))
+$(FLOW_DIR)/6_3_eco.odb: $(HASH)/6_3_eco_route
+	@rm -f $(ECO_RETRY_LIST)
+	$(call run_stage,6_3_eco_route,(for attempt in 1 2 3 4; do $(OPENROAD) flow/6_3_eco_route.tcl; status=$$?; [ $$status = 3 ] || exit $$status; done; echo "eco route: four attempts stopped on pins without access points"; exit 1))
 
 $(HASH)/6_4_fill: FORCE | $(FLOW_DIR)/6_3_eco.odb
 	$(call input_hash,$@,$| flow/6_4_fill.tcl $(BACKEND_INPUTS))

@@ -17,6 +17,9 @@ COMMON_INPUTS := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc)
 export OUT_DIR := $(FLOW_DIR)
 export RTL_FILES
 export GATHER_WINDOW
+# Yosys runs ABC on a pool of threads and builds the netlist in the order that the runs end, so
+# that the netlist differs from run to run; one thread makes it the same every time.
+export YOSYS_MAX_THREADS := 1
 
 HASH := $(FLOW_DIR)/hash
 LOGS := $(FLOW_DIR)/logs
