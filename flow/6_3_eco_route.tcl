@@ -71,9 +71,15 @@ if {$violations} {
 
 # CHECKS AND REPORTS
 # Extraction drops the router's patches from the wires in memory, so the database is written
-# first and the report reads the extracted parasitics after it.
+# first. The report reads the extraction back at each corner: extracted in the session alone,
+# the corners read no wire parasitics (setup +160 ps and hold -10 ps at FF on run
+# release-route's database, against +77 and +8 on its SPEF before the ECO).
 check_placement -verbose
 write_db $out_dir/6_3_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $out_dir/6_3_eco.spef
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $out_dir/6_3_eco.spef
+}
 report_backend_stage 6_3_eco
