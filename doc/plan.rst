@@ -489,6 +489,9 @@ three corners. The plan removes or bounds each source:
 - Repairs: hold is repaired at global route, and again by the ECO stage on
   the routed database's extracted parasitics (``flow/6_3_eco.tcl``), with the
   room left under 8% as its limit; the stage stops if the share reaches 8%.
+  Its route runs in sessions of its own (``flow/6_3_eco_route.tcl``), again
+  with a pin's net routed from scratch where the router finds no access
+  point.
 - Ports: sf_sync has a 0 ps minimum input delay and tx_* a -20 ps minimum
   output delay, so their registers may need a few buffers.
 

@@ -18,958 +18,1204 @@ set_clock_uncertainty -rise_from [get_clocks {core_clk}] -fall_to [get_clocks {c
 set_clock_uncertainty -fall_from [get_clocks {core_clk}] -rise_to [get_clocks {core_clk}]  -setup 60.0000
 set_clock_uncertainty -rise_from [get_clocks {host_clk}] -fall_to [get_clocks {host_clk}]  -setup 60.0000
 set_clock_uncertainty -fall_from [get_clocks {host_clk}] -rise_to [get_clocks {host_clk}]  -setup 60.0000
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[100]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[100]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[101]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[101]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[102]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[102]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[103]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[103]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[104]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[104]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[105]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[105]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[106]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[106]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[107]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[107]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[108]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[108]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[109]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[109]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[110]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[110]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[111]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[111]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[112]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[112]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[113]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[113]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[114]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[114]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[115]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[115]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[116]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[116]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[117]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[117]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[118]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[118]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[119]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[119]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[120]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[120]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[121]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[121]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[122]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[122]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[123]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[123]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[124]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[124]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[125]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[125]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[126]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[126]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[127]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[127]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[128]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[128]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[129]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[129]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[130]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[130]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[131]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[131]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[132]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[132]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[133]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[133]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[134]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[134]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[135]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[135]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[136]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[136]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[137]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[137]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[138]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[138]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[139]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[139]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[140]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[140]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[141]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[141]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[142]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[142]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[143]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[143]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[144]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[144]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[145]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[145]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[146]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[146]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[147]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[147]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[148]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[148]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[149]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[149]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[150]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[150]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[151]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[151]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[152]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[152]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[153]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[153]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[154]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[154]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[155]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[155]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[156]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[156]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[157]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[157]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[158]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[158]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[159]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[159]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[160]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[160]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[161]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[161]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[162]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[162]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[163]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[163]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[164]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[164]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[165]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[165]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[166]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[166]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[167]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[167]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[168]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[168]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[169]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[169]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[170]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[170]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[171]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[171]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[172]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[172]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[173]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[173]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[174]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[174]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[175]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[175]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[176]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[176]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[177]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[177]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[178]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[178]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[179]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[179]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[180]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[180]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[181]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[181]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[182]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[182]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[183]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[183]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[184]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[184]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[185]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[185]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[186]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[186]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[187]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[187]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[188]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[188]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[189]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[189]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[190]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[190]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[191]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[191]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[192]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[192]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[193]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[193]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[194]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[194]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[195]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[195]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[196]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[196]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[197]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[197]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[198]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[198]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[199]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[199]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[200]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[200]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[201]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[201]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[202]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[202]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[203]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[203]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[204]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[204]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[205]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[205]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[206]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[206]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[207]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[207]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[208]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[208]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[209]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[209]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[210]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[210]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[211]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[211]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[212]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[212]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[213]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[213]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[214]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[214]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[215]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[215]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[216]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[216]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[217]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[217]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[218]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[218]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[219]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[219]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[220]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[220]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[221]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[221]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[222]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[222]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[223]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[223]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[224]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[224]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[225]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[225]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[226]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[226]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[227]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[227]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[228]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[228]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[229]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[229]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[230]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[230]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[231]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[231]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[232]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[232]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[233]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[233]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[234]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[234]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[235]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[235]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[236]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[236]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[237]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[237]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[238]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[238]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[239]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[239]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[240]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[240]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[241]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[241]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[242]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[242]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[243]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[243]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[244]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[244]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[245]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[245]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[246]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[246]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[247]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[247]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[248]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[248]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[249]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[249]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[250]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[250]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[251]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[251]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[252]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[252]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[253]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[253]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[254]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[254]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[255]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[255]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[32]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[32]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[33]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[33]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[34]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[34]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[35]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[35]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[36]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[36]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[37]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[37]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[38]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[38]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[39]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[39]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[40]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[40]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[41]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[41]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[42]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[42]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[43]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[43]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[44]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[44]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[45]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[45]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[46]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[46]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[47]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[47]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[48]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[48]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[49]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[49]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[50]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[50]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[51]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[51]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[52]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[52]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[53]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[53]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[54]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[54]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[55]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[55]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[56]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[56]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[57]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[57]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[58]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[58]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[59]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[59]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[60]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[60]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[61]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[61]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[62]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[62]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[63]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[63]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[64]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[64]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[65]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[65]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[66]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[66]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[67]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[67]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[68]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[68]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[69]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[69]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[70]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[70]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[71]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[71]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[72]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[72]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[73]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[73]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[74]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[74]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[75]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[75]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[76]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[76]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[77]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[77]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[78]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[78]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[79]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[79]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[80]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[80]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[81]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[81]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[82]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[82]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[83]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[83]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[84]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[84]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[85]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[85]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[86]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[86]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[87]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[87]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[88]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[88]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[89]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[89]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[90]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[90]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[91]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[91]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[92]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[92]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[93]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[93]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[94]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[94]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[95]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[95]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[96]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[96]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[97]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[97]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[98]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[98]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[99]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[99]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tuser}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tuser}]
-set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 200.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 200.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 200.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 200.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 200.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 200.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 200.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 200.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {sf_sync}]
-set_input_delay 550.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {sf_sync}]
-set_output_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 444.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 444.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 444.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 444.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {sf_config_start}]
-set_output_delay 550.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {sf_config_start}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {stat_core_event[0]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {stat_core_event[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {stat_core_event[1]}]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {stat_core_event[1]}]
-set_output_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {stat_host_event[0]}]
-set_output_delay 555.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {stat_host_event[0]}]
-set_output_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {stat_host_event[1]}]
-set_output_delay 555.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_compactor.word_q[205]_reg/CLK}] [get_ports {stat_host_event[1]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[0]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[0]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[100]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[100]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[101]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[101]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[102]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[102]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[103]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[103]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[104]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[104]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[105]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[105]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[106]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[106]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[107]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[107]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[108]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[108]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[109]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[109]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[10]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[10]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[110]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[110]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[111]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[111]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[112]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[112]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[113]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[113]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[114]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[114]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[115]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[115]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[116]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[116]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[117]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[117]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[118]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[118]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[119]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[119]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[11]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[11]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[120]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[120]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[121]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[121]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[122]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[122]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[123]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[123]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[124]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[124]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[125]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[125]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[126]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[126]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[127]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[127]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[128]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[128]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[129]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[129]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[12]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[12]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[130]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[130]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[131]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[131]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[132]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[132]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[133]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[133]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[134]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[134]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[135]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[135]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[136]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[136]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[137]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[137]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[138]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[138]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[139]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[139]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[13]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[13]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[140]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[140]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[141]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[141]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[142]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[142]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[143]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[143]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[144]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[144]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[145]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[145]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[146]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[146]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[147]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[147]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[148]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[148]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[149]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[149]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[14]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[14]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[150]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[150]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[151]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[151]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[152]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[152]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[153]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[153]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[154]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[154]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[155]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[155]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[156]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[156]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[157]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[157]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[158]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[158]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[159]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[159]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[15]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[15]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[160]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[160]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[161]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[161]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[162]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[162]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[163]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[163]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[164]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[164]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[165]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[165]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[166]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[166]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[167]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[167]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[168]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[168]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[169]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[169]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[16]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[16]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[170]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[170]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[171]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[171]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[172]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[172]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[173]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[173]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[174]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[174]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[175]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[175]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[176]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[176]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[177]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[177]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[178]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[178]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[179]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[179]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[17]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[17]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[180]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[180]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[181]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[181]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[182]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[182]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[183]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[183]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[184]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[184]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[185]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[185]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[186]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[186]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[187]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[187]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[188]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[188]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[189]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[189]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[18]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[18]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[190]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[190]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[191]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[191]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[19]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[19]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[1]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[1]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[20]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[20]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[21]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[21]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[22]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[22]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[23]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[23]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[24]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[24]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[25]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[25]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[26]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[26]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[27]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[27]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[28]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[28]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[29]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[29]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[2]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[2]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[30]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[30]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[31]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[31]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[32]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[32]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[33]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[33]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[34]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[34]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[35]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[35]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[36]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[36]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[37]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[37]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[38]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[38]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[39]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[39]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[3]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[3]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[40]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[40]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[41]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[41]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[42]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[42]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[43]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[43]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[44]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[44]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[45]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[45]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[46]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[46]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[47]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[47]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[48]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[48]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[49]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[49]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[4]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[4]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[50]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[50]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[51]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[51]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[52]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[52]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[53]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[53]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[54]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[54]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[55]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[55]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[56]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[56]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[57]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[57]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[58]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[58]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[59]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[59]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[5]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[5]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[60]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[60]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[61]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[61]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[62]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[62]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[63]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[63]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[64]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[64]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[65]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[65]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[66]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[66]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[67]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[67]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[68]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[68]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[69]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[69]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[6]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[6]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[70]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[70]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[71]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[71]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[72]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[72]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[73]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[73]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[74]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[74]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[75]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[75]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[76]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[76]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[77]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[77]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[78]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[78]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[79]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[79]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[7]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[7]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[80]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[80]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[81]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[81]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[82]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[82]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[83]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[83]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[84]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[84]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[85]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[85]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[86]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[86]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[87]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[87]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[88]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[88]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[89]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[89]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[8]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[8]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[90]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[90]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[91]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[91]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[92]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[92]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[93]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[93]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[94]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[94]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[95]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[95]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[96]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[96]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[97]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[97]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[98]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[98]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[99]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[99]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[9]}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_data[9]}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_sof}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_sof}]
-set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_valid}]
-set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_gather.gen_slot[6].gen_bank[1].gen_select.candidate_q[8]_reg/CLK}] [get_ports {tx_valid}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[100]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[100]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[101]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[101]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[102]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[102]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[103]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[103]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[104]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[104]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[105]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[105]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[106]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[106]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[107]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[107]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[108]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[108]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[109]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[109]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[110]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[110]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[111]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[111]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[112]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[112]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[113]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[113]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[114]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[114]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[115]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[115]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[116]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[116]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[117]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[117]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[118]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[118]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[119]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[119]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[120]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[120]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[121]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[121]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[122]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[122]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[123]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[123]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[124]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[124]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[125]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[125]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[126]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[126]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[127]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[127]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[128]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[128]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[129]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[129]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[130]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[130]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[131]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[131]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[132]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[132]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[133]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[133]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[134]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[134]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[135]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[135]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[136]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[136]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[137]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[137]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[138]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[138]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[139]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[139]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[140]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[140]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[141]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[141]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[142]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[142]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[143]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[143]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[144]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[144]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[145]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[145]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[146]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[146]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[147]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[147]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[148]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[148]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[149]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[149]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[150]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[150]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[151]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[151]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[152]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[152]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[153]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[153]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[154]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[154]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[155]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[155]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[156]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[156]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[157]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[157]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[158]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[158]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[159]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[159]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[160]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[160]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[161]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[161]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[162]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[162]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[163]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[163]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[164]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[164]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[165]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[165]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[166]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[166]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[167]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[167]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[168]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[168]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[169]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[169]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[170]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[170]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[171]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[171]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[172]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[172]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[173]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[173]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[174]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[174]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[175]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[175]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[176]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[176]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[177]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[177]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[178]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[178]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[179]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[179]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[180]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[180]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[181]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[181]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[182]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[182]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[183]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[183]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[184]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[184]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[185]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[185]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[186]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[186]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[187]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[187]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[188]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[188]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[189]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[189]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[190]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[190]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[191]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[191]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[192]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[192]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[193]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[193]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[194]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[194]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[195]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[195]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[196]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[196]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[197]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[197]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[198]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[198]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[199]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[199]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[200]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[200]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[201]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[201]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[202]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[202]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[203]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[203]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[204]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[204]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[205]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[205]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[206]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[206]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[207]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[207]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[208]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[208]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[209]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[209]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[210]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[210]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[211]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[211]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[212]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[212]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[213]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[213]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[214]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[214]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[215]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[215]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[216]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[216]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[217]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[217]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[218]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[218]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[219]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[219]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[220]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[220]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[221]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[221]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[222]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[222]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[223]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[223]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[224]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[224]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[225]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[225]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[226]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[226]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[227]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[227]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[228]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[228]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[229]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[229]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[230]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[230]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[231]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[231]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[232]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[232]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[233]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[233]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[234]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[234]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[235]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[235]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[236]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[236]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[237]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[237]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[238]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[238]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[239]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[239]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[240]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[240]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[241]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[241]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[242]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[242]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[243]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[243]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[244]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[244]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[245]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[245]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[246]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[246]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[247]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[247]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[248]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[248]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[249]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[249]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[250]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[250]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[251]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[251]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[252]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[252]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[253]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[253]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[254]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[254]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[255]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[255]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[32]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[32]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[33]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[33]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[34]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[34]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[35]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[35]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[36]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[36]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[37]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[37]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[38]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[38]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[39]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[39]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[40]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[40]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[41]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[41]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[42]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[42]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[43]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[43]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[44]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[44]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[45]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[45]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[46]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[46]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[47]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[47]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[48]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[48]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[49]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[49]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[50]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[50]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[51]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[51]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[52]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[52]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[53]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[53]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[54]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[54]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[55]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[55]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[56]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[56]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[57]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[57]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[58]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[58]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[59]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[59]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[60]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[60]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[61]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[61]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[62]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[62]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[63]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[63]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[64]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[64]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[65]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[65]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[66]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[66]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[67]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[67]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[68]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[68]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[69]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[69]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[70]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[70]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[71]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[71]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[72]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[72]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[73]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[73]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[74]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[74]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[75]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[75]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[76]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[76]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[77]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[77]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[78]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[78]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[79]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[79]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[80]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[80]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[81]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[81]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[82]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[82]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[83]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[83]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[84]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[84]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[85]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[85]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[86]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[86]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[87]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[87]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[88]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[88]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[89]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[89]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[90]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[90]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[91]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[91]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[92]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[92]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[93]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[93]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[94]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[94]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[95]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[95]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[96]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[96]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[97]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[97]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[98]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[98]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[99]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[99]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tuser}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tuser}]
+set_input_delay 50.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 200.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 200.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 200.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 200.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 200.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 200.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 200.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 200.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {sf_sync}]
+set_input_delay 550.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {sf_sync}]
+set_output_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 450.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 444.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 444.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 444.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 444.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {sf_config_start}]
+set_output_delay 550.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {sf_config_start}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {stat_core_event[0]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {stat_core_event[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {stat_core_event[1]}]
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {stat_core_event[1]}]
+set_output_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {stat_host_event[0]}]
+set_output_delay 555.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {stat_host_event[0]}]
+set_output_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {stat_host_event[1]}]
+set_output_delay 555.0000 -clock [get_clocks {host_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.entry_data_q[0][306]_reg/CLK}] [get_ports {stat_host_event[1]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[0]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[0]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[100]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[100]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[101]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[101]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[102]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[102]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[103]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[103]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[104]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[104]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[105]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[105]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[106]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[106]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[107]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[107]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[108]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[108]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[109]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[109]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[10]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[10]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[110]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[110]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[111]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[111]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[112]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[112]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[113]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[113]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[114]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[114]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[115]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[115]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[116]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[116]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[117]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[117]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[118]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[118]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[119]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[119]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[11]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[11]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[120]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[120]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[121]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[121]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[122]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[122]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[123]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[123]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[124]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[124]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[125]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[125]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[126]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[126]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[127]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[127]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[128]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[128]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[129]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[129]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[12]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[12]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[130]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[130]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[131]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[131]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[132]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[132]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[133]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[133]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[134]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[134]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[135]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[135]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[136]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[136]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[137]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[137]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[138]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[138]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[139]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[139]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[13]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[13]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[140]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[140]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[141]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[141]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[142]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[142]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[143]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[143]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[144]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[144]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[145]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[145]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[146]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[146]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[147]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[147]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[148]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[148]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[149]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[149]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[14]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[14]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[150]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[150]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[151]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[151]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[152]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[152]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[153]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[153]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[154]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[154]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[155]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[155]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[156]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[156]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[157]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[157]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[158]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[158]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[159]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[159]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[15]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[15]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[160]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[160]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[161]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[161]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[162]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[162]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[163]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[163]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[164]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[164]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[165]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[165]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[166]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[166]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[167]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[167]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[168]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[168]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[169]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[169]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[16]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[16]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[170]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[170]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[171]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[171]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[172]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[172]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[173]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[173]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[174]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[174]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[175]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[175]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[176]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[176]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[177]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[177]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[178]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[178]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[179]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[179]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[17]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[17]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[180]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[180]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[181]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[181]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[182]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[182]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[183]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[183]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[184]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[184]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[185]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[185]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[186]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[186]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[187]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[187]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[188]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[188]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[189]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[189]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[18]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[18]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[190]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[190]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[191]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[191]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[19]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[19]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[1]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[1]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[20]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[20]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[21]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[21]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[22]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[22]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[23]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[23]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[24]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[24]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[25]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[25]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[26]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[26]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[27]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[27]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[28]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[28]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[29]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[29]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[2]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[2]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[30]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[30]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[31]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[31]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[32]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[32]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[33]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[33]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[34]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[34]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[35]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[35]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[36]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[36]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[37]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[37]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[38]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[38]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[39]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[39]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[3]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[3]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[40]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[40]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[41]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[41]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[42]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[42]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[43]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[43]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[44]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[44]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[45]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[45]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[46]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[46]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[47]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[47]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[48]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[48]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[49]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[49]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[4]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[4]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[50]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[50]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[51]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[51]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[52]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[52]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[53]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[53]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[54]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[54]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[55]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[55]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[56]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[56]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[57]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[57]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[58]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[58]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[59]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[59]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[5]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[5]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[60]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[60]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[61]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[61]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[62]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[62]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[63]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[63]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[64]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[64]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[65]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[65]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[66]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[66]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[67]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[67]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[68]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[68]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[69]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[69]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[6]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[6]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[70]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[70]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[71]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[71]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[72]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[72]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[73]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[73]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[74]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[74]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[75]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[75]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[76]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[76]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[77]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[77]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[78]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[78]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[79]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[79]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[7]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[7]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[80]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[80]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[81]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[81]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[82]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[82]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[83]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[83]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[84]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[84]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[85]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[85]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[86]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[86]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[87]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[87]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[88]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[88]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[89]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[89]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[8]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[8]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[90]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[90]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[91]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[91]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[92]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[92]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[93]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[93]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[94]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[94]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[95]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[95]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[96]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[96]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[97]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[97]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[98]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[98]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[99]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[99]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[9]}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_data[9]}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_sof}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_sof}]
+set_output_delay -20.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_valid}]
+set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_read_ahead.gen_entry[3].word_q[355]_reg/CLK}] [get_ports {tx_valid}]
+set_max_delay -ignore_clock_latency\
+    -from [list [get_cells {u_frame_buffer.desc_entry_q[0][0]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][10]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][11]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][12]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][13]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][14]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][15]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][16]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][17]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][18]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][19]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][1]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][20]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][21]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][22]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][23]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][24]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][25]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][26]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][27]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][28]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][29]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][2]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][30]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][31]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][32]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][33]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][34]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][35]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][36]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][37]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][38]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][39]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][3]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][40]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][41]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][42]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][43]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][44]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][45]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][46]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][47]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][48]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][49]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][4]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][50]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][51]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][52]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][53]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][54]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][55]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][56]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][57]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][58]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][59]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][5]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][60]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][6]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][7]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][8]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][9]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][0]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][10]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][11]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][12]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][13]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][14]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][15]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][16]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][17]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][18]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][19]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][1]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][20]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][21]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][22]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][23]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][24]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][25]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][26]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][27]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][28]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][29]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][2]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][30]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][31]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][32]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][33]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][34]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][35]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][36]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][37]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][38]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][39]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][3]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][40]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][41]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][42]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][43]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][44]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][45]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][46]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][47]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][48]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][49]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][4]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][50]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][51]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][52]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][53]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][54]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][55]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][56]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][57]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][58]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][59]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][5]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][60]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][6]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][7]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][8]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][9]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][0]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][10]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][11]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][12]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][13]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][14]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][15]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][16]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][17]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][18]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][19]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][1]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][20]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][21]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][22]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][23]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][24]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][25]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][26]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][27]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][28]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][29]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][2]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][30]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][31]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][32]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][33]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][34]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][35]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][36]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][37]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][38]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][39]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][3]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][40]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][41]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][42]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][43]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][44]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][45]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][46]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][47]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][48]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][49]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][4]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][50]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][51]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][52]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][53]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][54]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][55]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][56]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][57]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][58]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][59]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][5]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][60]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][6]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][7]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][8]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][9]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][0]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][10]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][11]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][12]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][13]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][14]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][15]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][16]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][17]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][18]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][19]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][1]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][20]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][21]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][22]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][23]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][24]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][25]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][26]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][27]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][28]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][29]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][2]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][30]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][31]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][32]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][33]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][34]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][35]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][36]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][37]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][38]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][39]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][3]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][40]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][41]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][42]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][43]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][44]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][45]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][46]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][47]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][48]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][49]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][4]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][50]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][51]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][52]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][53]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][54]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][55]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][56]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][57]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][58]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][59]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][5]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][60]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][6]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][7]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][8]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][9]_reg}]]\
+    -to [get_clocks {core_clk}] 1000.0000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {core_clk}]\
     -to [list [get_pins {u_frame_buffer.gen_read_pointer_sync[0].u_sync.meta_q_reg/D}]\
@@ -1017,624 +1263,254 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_frame_buffer.u_flush_core.u_request_sync.meta_q_reg/D}]\
            [get_pins {u_frame_buffer.u_flush_host.u_command_sync.meta_q_reg/D}]] 1000.0000
 set_max_delay -ignore_clock_latency\
-    -from [get_clocks {host_clk}]\
-    -through [list [get_pins {u_frame_buffer.desc_entry_q[0][0]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][10]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][11]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][12]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][13]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][14]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][15]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][16]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][17]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][18]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][19]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][1]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][20]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][21]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][22]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][23]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][24]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][25]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][26]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][27]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][28]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][29]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][2]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][30]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][31]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][32]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][33]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][34]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][35]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][36]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][37]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][38]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][39]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][3]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][40]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][41]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][42]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][43]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][44]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][45]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][46]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][47]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][48]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][49]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][4]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][50]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][51]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][52]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][53]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][54]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][55]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][56]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][57]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][58]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][59]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][5]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][60]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][6]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][7]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][8]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][9]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][0]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][10]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][11]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][12]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][13]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][14]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][15]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][16]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][17]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][18]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][19]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][1]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][20]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][21]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][22]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][23]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][24]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][25]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][26]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][27]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][28]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][29]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][2]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][30]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][31]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][32]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][33]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][34]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][35]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][36]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][37]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][38]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][39]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][3]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][40]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][41]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][42]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][43]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][44]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][45]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][46]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][47]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][48]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][49]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][4]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][50]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][51]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][52]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][53]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][54]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][55]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][56]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][57]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][58]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][59]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][5]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][60]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][6]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][7]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][8]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][9]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][0]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][10]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][11]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][12]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][13]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][14]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][15]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][16]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][17]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][18]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][19]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][1]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][20]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][21]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][22]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][23]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][24]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][25]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][26]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][27]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][28]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][29]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][2]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][30]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][31]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][32]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][33]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][34]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][35]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][36]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][37]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][38]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][39]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][3]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][40]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][41]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][42]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][43]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][44]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][45]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][46]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][47]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][48]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][49]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][4]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][50]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][51]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][52]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][53]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][54]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][55]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][56]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][57]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][58]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][59]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][5]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][60]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][6]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][7]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][8]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][9]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][0]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][10]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][11]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][12]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][13]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][14]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][15]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][16]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][17]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][18]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][19]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][1]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][20]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][21]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][22]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][23]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][24]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][25]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][26]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][27]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][28]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][29]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][2]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][30]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][31]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][32]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][33]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][34]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][35]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][36]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][37]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][38]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][39]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][3]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][40]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][41]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][42]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][43]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][44]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][45]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][46]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][47]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][48]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][49]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][4]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][50]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][51]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][52]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][53]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][54]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][55]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][56]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][57]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][58]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][59]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][5]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][60]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][6]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][7]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][8]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][9]_reg/QN}]]\
-    -to [list [get_pins {u_frame_buffer.next_desc_cycles_q[0]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[10]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[11]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[12]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[13]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[14]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[1]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[2]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[3]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[4]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[5]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[6]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[7]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[8]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[9]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_frames_q[0]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_frames_q[1]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_frames_q[2]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_frames_q[3]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_frames_q[4]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_frames_q[5]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_frames_q[6]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_new_config_q_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[0]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[10]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[11]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[1]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[2]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[3]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[4]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[5]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[6]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[7]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[8]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[9]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[0]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[10]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[1]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[2]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[3]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[4]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[5]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[6]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[7]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[8]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[9]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[0]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[10]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[11]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[12]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[13]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[14]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[1]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[2]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[3]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[4]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[5]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[6]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[7]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[8]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[9]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_valid_q_reg/D}]] 1000.0000
-set_max_delay -ignore_clock_latency\
     -from [list [get_ports {core_rst_n}]\
            [get_ports {host_rst_n}]] 1000.0000
 set_false_path -hold\
-    -from [get_clocks {host_clk}]\
-    -through [list [get_pins {u_frame_buffer.desc_entry_q[0][0]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][10]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][11]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][12]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][13]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][14]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][15]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][16]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][17]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][18]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][19]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][1]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][20]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][21]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][22]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][23]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][24]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][25]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][26]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][27]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][28]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][29]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][2]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][30]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][31]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][32]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][33]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][34]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][35]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][36]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][37]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][38]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][39]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][3]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][40]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][41]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][42]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][43]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][44]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][45]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][46]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][47]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][48]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][49]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][4]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][50]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][51]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][52]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][53]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][54]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][55]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][56]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][57]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][58]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][59]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][5]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][60]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][6]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][7]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][8]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[0][9]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][0]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][10]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][11]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][12]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][13]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][14]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][15]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][16]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][17]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][18]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][19]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][1]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][20]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][21]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][22]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][23]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][24]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][25]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][26]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][27]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][28]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][29]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][2]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][30]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][31]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][32]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][33]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][34]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][35]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][36]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][37]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][38]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][39]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][3]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][40]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][41]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][42]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][43]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][44]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][45]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][46]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][47]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][48]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][49]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][4]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][50]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][51]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][52]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][53]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][54]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][55]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][56]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][57]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][58]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][59]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][5]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][60]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][6]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][7]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][8]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[1][9]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][0]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][10]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][11]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][12]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][13]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][14]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][15]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][16]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][17]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][18]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][19]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][1]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][20]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][21]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][22]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][23]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][24]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][25]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][26]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][27]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][28]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][29]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][2]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][30]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][31]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][32]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][33]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][34]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][35]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][36]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][37]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][38]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][39]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][3]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][40]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][41]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][42]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][43]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][44]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][45]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][46]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][47]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][48]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][49]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][4]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][50]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][51]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][52]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][53]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][54]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][55]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][56]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][57]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][58]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][59]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][5]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][60]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][6]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][7]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][8]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[2][9]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][0]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][10]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][11]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][12]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][13]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][14]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][15]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][16]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][17]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][18]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][19]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][1]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][20]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][21]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][22]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][23]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][24]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][25]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][26]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][27]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][28]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][29]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][2]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][30]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][31]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][32]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][33]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][34]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][35]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][36]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][37]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][38]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][39]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][3]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][40]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][41]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][42]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][43]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][44]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][45]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][46]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][47]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][48]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][49]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][4]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][50]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][51]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][52]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][53]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][54]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][55]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][56]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][57]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][58]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][59]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][5]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][60]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][6]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][7]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][8]_reg/QN}]\
-           [get_pins {u_frame_buffer.desc_entry_q[3][9]_reg/QN}]]\
-    -to [list [get_pins {u_frame_buffer.next_desc_cycles_q[0]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[10]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[11]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[12]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[13]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[14]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[1]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[2]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[3]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[4]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[5]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[6]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[7]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[8]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_cycles_q[9]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_frames_q[0]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_frames_q[1]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_frames_q[2]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_frames_q[3]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_frames_q[4]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_frames_q[5]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_frames_q[6]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_new_config_q_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[0]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[10]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[11]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[1]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[2]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[3]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[4]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[5]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[6]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[7]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[8]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_pad_q[9]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[0]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[10]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[1]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[2]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[3]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[4]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[5]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[6]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[7]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[8]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_period_q[9]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[0]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[10]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[11]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[12]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[13]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[14]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[1]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[2]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[3]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[4]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[5]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[6]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[7]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[8]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_seed_q[9]_reg/D}]\
-           [get_pins {u_frame_buffer.next_desc_valid_q_reg/D}]]
+    -from [list [get_cells {u_frame_buffer.desc_entry_q[0][0]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][10]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][11]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][12]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][13]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][14]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][15]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][16]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][17]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][18]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][19]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][1]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][20]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][21]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][22]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][23]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][24]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][25]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][26]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][27]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][28]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][29]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][2]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][30]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][31]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][32]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][33]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][34]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][35]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][36]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][37]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][38]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][39]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][3]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][40]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][41]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][42]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][43]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][44]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][45]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][46]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][47]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][48]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][49]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][4]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][50]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][51]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][52]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][53]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][54]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][55]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][56]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][57]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][58]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][59]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][5]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][60]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][6]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][7]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][8]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[0][9]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][0]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][10]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][11]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][12]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][13]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][14]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][15]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][16]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][17]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][18]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][19]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][1]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][20]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][21]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][22]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][23]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][24]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][25]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][26]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][27]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][28]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][29]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][2]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][30]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][31]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][32]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][33]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][34]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][35]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][36]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][37]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][38]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][39]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][3]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][40]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][41]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][42]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][43]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][44]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][45]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][46]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][47]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][48]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][49]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][4]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][50]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][51]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][52]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][53]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][54]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][55]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][56]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][57]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][58]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][59]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][5]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][60]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][6]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][7]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][8]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[1][9]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][0]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][10]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][11]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][12]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][13]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][14]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][15]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][16]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][17]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][18]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][19]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][1]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][20]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][21]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][22]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][23]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][24]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][25]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][26]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][27]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][28]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][29]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][2]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][30]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][31]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][32]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][33]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][34]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][35]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][36]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][37]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][38]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][39]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][3]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][40]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][41]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][42]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][43]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][44]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][45]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][46]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][47]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][48]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][49]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][4]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][50]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][51]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][52]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][53]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][54]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][55]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][56]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][57]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][58]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][59]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][5]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][60]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][6]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][7]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][8]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[2][9]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][0]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][10]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][11]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][12]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][13]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][14]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][15]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][16]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][17]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][18]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][19]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][1]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][20]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][21]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][22]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][23]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][24]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][25]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][26]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][27]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][28]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][29]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][2]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][30]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][31]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][32]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][33]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][34]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][35]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][36]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][37]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][38]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][39]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][3]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][40]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][41]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][42]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][43]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][44]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][45]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][46]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][47]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][48]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][49]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][4]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][50]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][51]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][52]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][53]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][54]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][55]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][56]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][57]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][58]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][59]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][5]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][60]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][6]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][7]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][8]_reg}]\
+           [get_cells {u_frame_buffer.desc_entry_q[3][9]_reg}]]\
+    -to [get_clocks {core_clk}]
 set_false_path -hold\
     -from [list [get_clocks {core_clk}]\
            [get_clocks {host_clk}]]\

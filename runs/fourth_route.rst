@@ -278,3 +278,7 @@ and ``_05760_`` (15) are driven from cells beside them. Keeping the ECO's
 buffers out of that edge, or routing their nets off M6, is the next step;
 neither was tried. The retry went back to the
 single net (commit 3c4d5c8). The run stopped there; it has no sign-off.
+
+The reading above was later found wrong: both retries ran in the session
+whose route had stopped, and began from its 132 markers. In a new session
+the same ECO routed clean (``runs/fifth_route.rst``).

@@ -134,7 +134,7 @@ self-test. It ends with a passed and failed count and takes about 25 minutes.
 | `make picture` | the layout picture |
 | `make early` | signoff's early run on the placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan, layers |
-| `make eco` | the ECO stage: extraction of the detailed-route database, then slew, hold and setup repair on it with an incremental route; fill reads its database |
+| `make eco` | the ECO stage: extraction of the detailed-route database, then slew, hold and setup repair on it with an incremental global route, and its detailed route in sessions of its own; fill reads its database |
 | `make cts`, `route`, `final`, `gds`, `views` | clock tree, routing, fill and final database, GDS, hand-off views in `build/flow/views/` |
 | `make handoff` | refreshes the committed text views and hold-buffer report in `handoff/` from the build |
 | `make signoff` | the flow to GDS, the sign-off command (recording `runs/signoff.csv`) and the project's own checks |
@@ -214,8 +214,9 @@ link to a folder outside the checkout.
   repair at global route leaves some nets over the slew limit, whatever its
   margin. The ECO stage on the extracted parasitics repairs them. Its
   incremental route can stop on pins without access points (DRT-1231); it
-  then routes those nets again, four times at most, and fails after that
-  (`runs/fourth_route.rst`).
+  then lists those nets and routes again in a new session, which destroys
+  their wires first, four times at most, and fails after that
+  (`runs/fifth_route.rst`).
 - Sign-off's exceptions check found no path for the descriptor exceptions in
   the form `-from [get_clocks host_clk] -through <entry outputs> -to <capture
   pins>`, where OpenSTA times 61 paths under it; the constraints use the form
