@@ -14,6 +14,14 @@ set_propagated_clock [all_clocks]
 set eco_slew_margin 5
 set eco_cap_margin 5
 set eco_hold_margin 5
+# The repairs judge a net on its extracted parasitics, but buffer it along a Steiner tree with
+# the estimated wire RC. Where the router detoured, that estimate is far too light: on run
+# release-a, net5654 (11 loads across the macro spine) read 370 ps of slew extracted and 121 ps
+# estimated (35.6 fF against about 15), so repair_design left it as it was. With the signal wire
+# RC scaled by this factor for the stage, the same net reads about 380 ps estimated and is
+# buffered. Only nets that miss a limit on their extraction are rebuilt, so the factor changes
+# nothing else; new nets are then timed with the scaled estimate until they are routed.
+set eco_wire_rc_scale 3.0
 
 # EXTRACTED PARASITICS
 # The repairs judge the routed database on its extracted parasitics; new and changed nets get
@@ -22,6 +30,15 @@ foreach corner {ss tt ff} {
   read_spef -corner $corner $out_dir/6_3_detail_route.spef
 }
 report_backend_stage 6_3_eco_before
+
+# ESTIMATED WIRE RC, SCALED
+set stream [open $platform_dir/setRC.tcl]
+set text [read $stream]
+close $stream
+if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> wire_r wire_c]} {
+  error "eco: no signal wire RC in $platform_dir/setRC.tcl"
+}
+set_wire_rc -signal -resistance [expr {$wire_r * $eco_wire_rc_scale}] -capacitance [expr {$wire_c * $eco_wire_rc_scale}]
 
 # PLACEMENT AS ROUTED
 # Every cell is locked, so that legalization moves only the cells that the repairs add or resize.
