@@ -82,16 +82,60 @@ wires and their tie cells (66 cells: 49,781 to 49,715 standard cells at
 synthesis). Three runs of synthesis side by side gave the same netlist, and
 the clean clone of run release-a (below) gave it again.
 
-Runs release-a and release-b
-============================
+Run release-a
+=============
 
 Run release-a is ``make signoff`` from a clean clone of commit 05f9229. Its
 synthesis netlist is the one of the three runs above, and its databases up
 to the tree stage equal, byte for byte, those of a second build of the same
 netlist made beside it (floorplan, power grid, scan, both placements and the
-tree). Its ECO stage added or resized 11 cells, routed 21 nets again and
-routed clean at the first attempt (15, 1, 1, 0 violations by iteration).
-Commit 8d8fd7f changes only the ECO route's report after its database is
-written. The hand-off copies in ``handoff/`` are release-a's views and
-hold-buffer report; run release-b is ``make signoff`` from a clean clone of
-the commit that holds them.
+tree).
+
+At global route before repair (late latencies at SS, active edges): core_clk
+77.8 ps of skew, host_clk 50.8; setup +68.3 ps core and +38.7 host, hold
++2.7 ps at FF. After repair: setup +68.3 and +39.0, hold +7.6 ps at FF, hold
+buffers 1.03%. Detailed routing ended at 0 violations. On the extraction,
+the ECO stage found 17 slew misses, inserted 10 buffers and resized one cell
+in 17 nets, found 9 misses after that and inserted nothing more, and routed
+its 21 nets clean at the first attempt (15, 1, 1, 0 violations by
+iteration).
+
+Sign-off failed on two checks; every own check passed.
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 7 items passed
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 14 pins over; worst _57627_/A2 0.3695 ns (at most 0.32), _55356_/A2 0.3694 ns (at most 0.32)
+
+Rebuilt failed as expected: ``handoff/`` held run edge-route's views. The
+slew misses are all on two nets, ``net5654`` and ``net5565``: a BUFx3 west
+of the macro spine (x = 22.5 um) driving 11 gate inputs east of it (x = 48
+to 55 um, y = 45 to 97 um). The flow's extraction before the ECO read the
+same 369.8 ps, so the ECO saw the miss; but repair_design buffers along a
+Steiner tree with the estimated wire RC, which read the net at 120.7 ps.
+Routed, the net holds 35.6 fF and 6.2 kOhm, against about 15 fF estimated:
+the router took it round the spine. Upsizing the driver alone was not
+enough (BUFx12f: 301 ps).
+
+Own clock report on release-a's final database: core_clk 282.2 ps
+insertion and 70.6 ps skew at SS, host_clk 285.0 and 46.4, scan_clk in shift
+75.1 ps over both trees (means 17.2 ps apart). The earliest core sink,
+``u_frame_buffer.gen_slice[5].read_capture_q[7]_reg`` at 211.7 ps, is alone
+on its leaf buffer (``clkbuf_1_1__f_net9074_regs``); on placement estimates
+it stood 10 ps ahead of the next sink and 17 ps ahead of the bulk. Run
+edge-route's netlist gave 51.9, 43.6 and 51.9 ps, so the trees of two
+netlists that differ by 66 dead cells are 19 ps apart in core skew, within
+the limit both times.
+
+Fix
+---
+
+Commit 6756827: the ECO stage scales the signal wire RC by 3 for its
+repairs. Only nets that miss a limit on their extraction are rebuilt, so the
+factor sets how they are buffered and changes no other net. On release-a's
+routed database the stage then inserted 44 buffers in 17 nets, left one miss
+on its estimate, routed 62 nets clean (593, 60, 31, 14, 14, 1, 1, 0) and its
+extraction had no slew, capacitance or fanout miss at any corner; the worst
+pin of ``net5654`` reads 75.8 ps. Setup +50.9 ps core and +22.9 ps host at
+SS, hold +7.3 ps at FF.
