@@ -198,7 +198,8 @@ database with its extracted parasitics).
        under 80 ps, and let the stage report flag scan_clk as it does core_clk and host_clk.
      - Commit 41461b2: the matching works on scan_clk's earliest and latest sinks of both
        trees at their active edges, with buffers on the scan path only, and the stage report
-       flags scan_clk. ``make clock-report``, run edge-route: 51.9 ps at SS in shift.
+       flags scan_clk. ``make clock-report``, run edge-route: 51.9 ps at SS in shift;
+       run release-c: 75.2 ps, within the limit by 4.8 ps (its netlist and trees differ).
    * - CK-3
      - scan_clk enters at the south port and runs to both clock multiplexers at mid-height on
        the west and east edges, and the plan budgets that path nowhere. At SS the latest
@@ -214,7 +215,7 @@ database with its extracted parasitics).
        shift to the 80 ps skew over every sink of both trees, with the offset between the
        trees' means reported (the plan, "Clock trees").
      - ``make clock-report``, run trunk-route: the insertion check passes, and scan_clk's
-       skew of 90.0 ps at SS failed (CK-2). Run edge-route: both pass.
+       skew of 90.0 ps at SS failed (CK-2). Runs edge-route and release-c: both pass.
    * - CK-4
      - In ``flow.sdc`` the hold exception on the descriptor entries is set from the cells
        (``-from $descriptor_entries``), so it also removes the scan_clk paths from

@@ -9,10 +9,11 @@ symbols every core_clk cycle. The behaviour at the ports is specified in
 ``interface.rst``, and the floorplan and budgets are derived in ``plan.rst``.
 
 The block is signed off (see `Sign-off`_). Figures below name the run that
-produced them. Run edge-route is the full ``make signoff`` of commit f5da603
-from a clean clone, with the sign-off command run again on the same build at
-commit 6f9ab5b, which gave SIGNOFF PASS; ``runs/fourth_route.rst`` is its
-record. The hand-off files in ``handoff/`` are that run's views.
+produced them. Run release-c is the full ``make signoff`` of commit 8f0ca76
+from a clean clone beside the locked files, which gave SIGNOFF PASS;
+``runs/fifth_route.rst`` is its record. The hand-off files in ``handoff/``
+are the views of run release-a at the same flow, and release-c rebuilt them
+unchanged (sign-off's rebuilt check).
 
 Hand-off files
 ==============
@@ -72,8 +73,8 @@ The abstract obstructs M1 to M7 over the whole die, so chip routing crosses the
 block only on M8 and M9. Every signal pin is 0.024 um wide and reaches 0.216 um
 into the die, on M4 on the west and east edges and on M5 on the north and
 south edges. The positions below are pin centres from the die's lower left
-corner, as written in the abstract of run edge-route's database. They are
-the same as in runs second-route and trunk-route.
+corner, as written in the abstract of run release-c's database. They are
+the same as in runs second-route, trunk-route and edge-route.
 
 .. list-table::
    :header-rows: 1
@@ -163,16 +164,21 @@ constraints to be redone.
 
 The specification asks for 350 ps of insertion delay or less and 80 ps of
 skew or less in each domain, macro clock pins included, so that the neighbours
-can balance against the block. The trees of run edge-route meet both at every
+can balance against the block. The trees of run release-c meet both at every
 corner, and so does scan_clk in the shift mode, where it drives both trees
-(51.9 ps over every sink of both at SS, the trees' mean arrivals 1.8 ps
-apart). The figures are the arrivals at every register and macro clock pin
+(75.2 ps over every sink of both at SS, the trees' mean arrivals 17.2 ps
+apart). The margin is small: core_clk's 70.6 ps at SS rests on one early
+register (``u_frame_buffer.gen_slice[5].read_capture_q[7]``, 211.7 ps) alone
+on its leaf buffer, and the flow's own stage report, which compares late
+latencies alone with every corner loaded, reads 77.5 ps for core_clk and
+82.9 ps for scan_clk over both trees on the same database. Run edge-route,
+whose netlist had 66 more cells, gave 51.9 ps for both. The figures are the arrivals at every register and macro clock pin
 (early and late averaged), each at the edge it acts on, from the project's
 clock report (``make checks``) with extracted parasitics. In shift the report
 reads them with scan_en free, because OpenSTA passes no rising edge through a
 clock gate whose test enable is held high.
 
-.. list-table:: Clock trees as built, run edge-route (ps)
+.. list-table:: Clock trees as built, run release-c (ps)
    :header-rows: 1
 
    * - Clock
@@ -184,73 +190,73 @@ clock gate whose test enable is held high.
      - Macro pins
    * - core_clk
      - SS
-     - 230.6
-     - 261.9
-     - 282.5
-     - 51.9
-     - 254.0 to 268.3
+     - 211.7
+     - 262.5
+     - 282.2
+     - 70.6
+     - 256.9 to 269.6
    * - core_clk
      - TT
-     - 182.5
-     - 207.2
-     - 225.3
-     - 42.8
-     - 201.3 to 213.9
+     - 169.0
+     - 208.3
+     - 225.5
+     - 56.5
+     - 204.2 to 215.4
    * - core_clk
      - FF
-     - 157.1
-     - 178.5
-     - 195.7
-     - 38.7
-     - 173.4 to 185.0
+     - 146.8
+     - 179.8
+     - 196.0
+     - 49.2
+     - 176.3 to 186.6
    * - host_clk
      - SS
-     - 230.9
-     - 257.9
-     - 274.5
-     - 43.6
-     - 252.8 to 258.5
+     - 238.6
+     - 266.8
+     - 285.0
+     - 46.4
+     - 262.5 to 284.1
    * - host_clk
      - TT
-     - 182.1
-     - 202.9
-     - 216.0
-     - 33.9
-     - 199.9 to 204.0
+     - 189.3
+     - 210.7
+     - 225.2
+     - 35.8
+     - 208.7 to 224.9
    * - host_clk
      - FF
-     - 156.6
-     - 174.0
-     - 187.5
-     - 30.9
-     - 171.9 to 175.5
+     - 163.6
+     - 181.3
+     - 194.2
+     - 30.6
+     - 180.4 to 193.4
    * - scan_clk (shift)
      - SS
-     - 336.3
-     - 366.8
-     - 388.2
-     - 51.9
-     - 359.7 to 374.0
+     - 357.6
+     - 400.3
+     - 432.8
+     - 75.2
+     - 386.0 to 415.5
    * - scan_clk (shift)
      - TT
-     - 265.5
-     - 289.3
-     - 308.3
-     - 42.8
-     - 284.2 to 296.8
+     - 285.7
+     - 318.9
+     - 342.2
+     - 56.5
+     - 309.1 to 332.1
    * - scan_clk (shift)
      - FF
-     - 228.4
-     - 248.8
-     - 267.0
-     - 38.7
-     - 244.7 to 256.3
+     - 247.9
+     - 276.1
+     - 297.2
+     - 49.2
+     - 268.7 to 287.8
 
 The Liberty models carry the insertion delay on the clock pins as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, with OCV applied. For a
-rising clock, on run edge-route's database, they give core_clk 218.7 to
-286.0 ps at SS, 174.4 to 228.2 ps at TT and 151.4 to 198.5 ps at FF, and
-host_clk 218.8 to 276.4, 174.0 to 218.7 and 150.5 to 190.0 ps. The falling
+rising clock, on run release-c's database, they give core_clk 201.0 to
+286.0 ps at SS, 161.5 to 228.5 ps at TT and 141.0 to 198.9 ps at FF, and
+host_clk 224.5 to 287.8, 179.4 to 227.4 and 155.5 to 196.4 ps. The falling
 edge is later, through the negative-edge macro launch registers.
 
 Port budgets
@@ -407,7 +413,7 @@ chain. The scan flops have an inverting output, so a chain may invert the data
 it carries. In functional operation scan_mode and scan_en must be tied or
 driven low.
 
-.. list-table:: Scan chains, run edge-route
+.. list-table:: Scan chains, run release-c
    :header-rows: 1
 
    * - Chain
@@ -417,59 +423,59 @@ driven low.
    * - 0
      - host
      - 987
-     - ``u_frame_buffer.gen_slice[0].write_launch_data_q[8]``
+     - ``u_frame_buffer.gen_slice[0].write_launch_data_q[46]``
    * - 1
      - host
      - 987
-     - ``u_frame_buffer.gen_slice[0].write_launch_data_q[33]``
+     - ``u_frame_buffer.gen_slice[0].write_launch_data_q[34]``
    * - 2
      - host
      - 986
-     - ``u_frame_buffer.gen_slice[0].write_launch_data_q[7]``
+     - ``u_frame_buffer.gen_slice[0].write_launch_data_q[6]``
    * - 3
      - host
      - 995
-     - ``u_frame_buffer.gen_slice[0].write_launch_data_q[6]``
+     - ``u_frame_buffer.gen_slice[0].write_launch_data_q[8]``
    * - 4
      - core
      - 1,068
-     - ``u_frame_buffer.gen_slice[0].read_launch_address_q[3]``
+     - ``u_frame_buffer.gen_slice[0].read_launch_address_q[5]``
    * - 5
      - core
      - 1,068
-     - ``u_frame_buffer.gen_slice[0].read_launch_address_q[6]``
+     - ``u_frame_buffer.gen_slice[1].read_launch_address_q[3]``
    * - 6
      - core
      - 1,078
-     - ``u_frame_buffer.gen_slice[0].read_launch_address_q[5]``
+     - ``u_frame_buffer.gen_slice[0].read_launch_address_q[4]``
    * - 7
      - core
      - 1,066
-     - ``u_frame_buffer.gen_slice[1].read_launch_address_q[2]``
+     - ``u_frame_buffer.gen_slice[0].read_launch_address_q[2]``
 
 Each chain stays in its domain and starts at a falling-edge launch register by
 the macro spine. After the clock tree the chains are reordered by leaf clock
 net (``runs/scan_restitch.rst``). The project's scan shift simulation passes
 every chain at these lengths (8,235 flops) on the final netlist of run
-edge-route.
+release-c.
 
 Power
 =====
 
-.. list-table:: Power and IR drop, run edge-route
+.. list-table:: Power and IR drop, run release-c
    :header-rows: 1
 
    * - Figure
      - Value
      - Source
    * - Total power, TT, workload run, functional mode
-     - 119.4 mW (estimate)
+     - 119.7 mW (estimate)
      - sign-off power
    * - of which the twelve macros
      - 87.1 mW (estimate)
      - the register file's typical-only view
    * - of which clock, registers, logic
-     - 11.0, 9.8 and 11.5 mW
+     - 11.3, 9.8 and 11.6 mW
      - sign-off power
    * - Leakage, TT
      - 1.67 mW
@@ -484,7 +490,7 @@ Power
 The workload is the testbench's sustained run at 16 symbols per cycle. The
 macro figures rest on the register file's typical-only view and its stated
 2 mW, so the total and both drops are estimates. The figures are from the
-second sign-off pass of run edge-route. The drop was computed with ideal
+sign-off of run release-c. The drop was computed with ideal
 supplies on the block's M7 straps. At the chip the
 drop of the chip grid adds to the block's own, so the chip's share of the
 budget must leave this 2% to the block.
@@ -502,12 +508,12 @@ hold buffers counts at a corner when, at one of its exits, the worst hold
 slack at that corner less the chain's own delay at that corner is below zero.
 ``plan.rst`` states the rule exactly.
 
-The tables below are from the report on run edge-route's database (cell
-area 7,102.1 um2). ``make hold-buffers`` also writes them as
+The tables below are from the report on run release-c's database (cell
+area 7,089.8 um2). ``make hold-buffers`` also writes them as
 ``build/flow/reports/hold_buffers.rst``, which replaces them after the next
 run.
 
-.. list-table:: Hold-buffer area by cause, installed, run edge-route (um2)
+.. list-table:: Hold-buffer area by cause, installed, run release-c (um2)
    :header-rows: 1
 
    * - Mode
@@ -521,60 +527,60 @@ run.
      - Share of cell area
    * - func
      - SS
-     - 1.63
+     - 2.04
      - 0.00
-     - 50.93
-     - 31.23
-     - 5.00
-     - 88.79
-     - 1.25%
+     - 37.15
+     - 31.41
+     - 2.55
+     - 73.15
+     - 1.03%
    * - func
      - TT
-     - 1.63
+     - 2.04
      - 0.00
-     - 50.93
-     - 31.23
-     - 5.00
-     - 88.79
-     - 1.25%
+     - 37.15
+     - 31.41
+     - 2.55
+     - 73.15
+     - 1.03%
    * - func
      - FF
-     - 1.63
+     - 2.04
      - 0.00
-     - 50.93
-     - 31.23
-     - 5.00
-     - 88.79
-     - 1.25%
+     - 37.15
+     - 31.41
+     - 2.55
+     - 73.15
+     - 1.03%
    * - shift
      - SS
-     - 1.63
+     - 2.04
      - 0.00
-     - 50.93
-     - 31.23
-     - 5.00
-     - 88.79
-     - 1.25%
+     - 37.15
+     - 31.41
+     - 2.55
+     - 73.15
+     - 1.03%
    * - shift
      - TT
-     - 1.63
+     - 2.04
      - 0.00
-     - 50.93
-     - 31.23
-     - 5.00
-     - 88.79
-     - 1.25%
+     - 37.15
+     - 31.41
+     - 2.55
+     - 73.15
+     - 1.03%
    * - shift
      - FF
-     - 1.63
+     - 2.04
      - 0.00
-     - 50.93
-     - 31.23
-     - 5.00
-     - 88.79
-     - 1.25%
+     - 37.15
+     - 31.41
+     - 2.55
+     - 73.15
+     - 1.03%
 
-.. list-table:: Hold-buffer area by cause, required at the corner, run edge-route (um2)
+.. list-table:: Hold-buffer area by cause, required at the corner, run release-c (um2)
    :header-rows: 1
 
    * - Mode
@@ -590,80 +596,80 @@ run.
      - SS
      - 0.00
      - 0.00
-     - 1.02
+     - 0.71
      - 0.00
      - 0.00
-     - 1.02
+     - 0.71
      - 0.01%
    * - func
      - TT
      - 0.00
      - 0.00
-     - 4.18
+     - 2.04
      - 0.00
      - 0.00
-     - 4.18
-     - 0.06%
+     - 2.04
+     - 0.03%
    * - func
      - FF
      - 0.00
      - 0.00
-     - 12.25
+     - 6.02
      - 0.00
-     - 0.20
-     - 12.45
-     - 0.18%
+     - 0.00
+     - 6.02
+     - 0.08%
    * - shift
      - SS
+     - 0.31
      - 0.00
+     - 0.71
+     - 17.15
      - 0.00
-     - 1.02
-     - 16.84
-     - 0.00
-     - 17.86
-     - 0.25%
+     - 18.17
+     - 0.26%
    * - shift
      - TT
-     - 0.51
+     - 1.12
      - 0.00
-     - 4.18
-     - 17.96
+     - 2.04
+     - 19.80
      - 0.00
-     - 22.66
+     - 22.96
      - 0.32%
    * - shift
      - FF
-     - 1.02
+     - 1.12
      - 0.00
-     - 12.25
-     - 19.29
-     - 0.20
-     - 32.76
-     - 0.46%
+     - 6.02
+     - 23.37
+     - 0.00
+     - 30.52
+     - 0.43%
 
 In the functional mode no crossing buffer is required, since the crossings
 carry no hold check. The scan-chain buffers are required there too, because
 the kit's scan flop checks hold on its scan input whatever scan_en is. The port
 buffers are required only in shift. FF sets the largest required area of every
-cause in both modes, 32.76 um2 (0.46%) in shift, about a third of what is
-installed.
+cause in both modes (the crossing buffers in shift need as much at TT),
+30.52 um2 (0.43%) in shift, about two fifths of what is installed.
 
 Sign-off
 ========
 
-The first sign-off pass of run edge-route, at commit f5da603, failed on three
-checks that the second pass no longer fails: rebuilt (``handoff/`` still held
-run trunk-route's views), electrical (a pending row with nothing left under
-it) and exceptions (sign-off found no path for the descriptor exceptions in
-their first form, which OpenSTA times). The second pass, on the same build at
-commit 6f9ab5b with the refreshed views, an empty pending list and the
-exceptions in the form from the entries to core_clk, ended SIGNOFF PASS.
-Setup is +80.5 ps at SS and hold +7.3 ps at FF in both modes.
+Run release-c, ``make signoff`` from a clean clone of commit 8f0ca76 beside
+the locked files, ended SIGNOFF PASS with 29 checks passed, and every project
+check passed on its database. Setup is +22.9 ps at SS (host_clk, the
+half-cycle path from the compactor's word-valid register to slice 0's
+falling-edge write-enable launch register) and hold +7.3 ps at FF in both
+modes. Its flow inputs
+are those of run release-a's second pass, whose views ``handoff/`` holds, and
+release-c rebuilt every committed view unchanged, so the flow at this commit
+has given the same hand-off twice.
 
 - Every timing figure on a path to or from a macro rests on the register
   file's typical-only view, read at every corner with a 10% derate, and is an
   estimate. Power and IR drop are estimates for the same reason.
 - No Liberty model of the shift mode is written.
-- A second clean run of the same flow (run release-route, commit de034ff)
-  stopped in the ECO stage with 132 routing violations, so the flow does not
-  yet reproduce the hand-off on every run (``runs/fourth_route.rst``).
+- The clock skew margins are small (see Clocks): 70.6 ps for core_clk and
+  75.2 ps for scan_clk in shift at SS, against 80.

@@ -139,3 +139,115 @@ on its estimate, routed 62 nets clean (593, 60, 31, 14, 14, 1, 1, 0) and its
 extraction had no slew, capacitance or fanout miss at any corner; the worst
 pin of ``net5654`` reads 75.8 ps. Setup +50.9 ps core and +22.9 ps host at
 SS, hold +7.3 ps at FF.
+
+Second pass of release-a
+------------------------
+
+The clone moved to commit 6756827 and ``make views hold-buffers`` redid the
+stages from the ECO on; the stages before it were up to date by the content
+of their inputs. The ECO stage gave the trial's result again (45 cells added
+or resized, 62 nets, routed clean). ``handoff/`` took these views (commit
+8f0ca76), and ``make signoff`` in the clone at that commit, with every
+stage up to date, ended SIGNOFF PASS (29 passed), and every own check passed.
+Its figures are release-c's below.
+
+Run release-b
+=============
+
+``make signoff`` from a clean clone of commit bd416d6, which held release-a's
+first views. It was stopped at the tree stage when release-a's sign-off
+showed the slew misses, since its database would have been release-a's. Its
+synthesis netlist, floorplan, power grid, scan and placements were byte for
+byte those of release-a.
+
+Run release-c
+=============
+
+``make signoff`` from a clean clone of commit 8f0ca76 beside the locked
+files (lock applied): synthesis, every stage, the views, sign-off with
+``--record`` and the own checks, in one run. Its synthesis netlist, its
+routed database before the ECO and its final database are byte for byte
+release-a's, and its views equal the ones ``handoff/`` holds.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       13 of 13 items passed
+   SIGNOFF PASS ps_framer: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   PASS clock_report: functional insertion within 350 ps and skew within 80 ps in both modes, macro clock pins included
+   PASS cell_mix: SLVT 9.6% of 53182 cells (limit 35%), utilization 59.2%
+   PASS dr6_check: every one of 89 clock gates passes scan_clk to its registers in the flow's session
+   PASS scan_shift: 8 chains, 8235 flops, netlist build/flow/6_final.v
+   PASS hold_buffers: under 8% in both modes at every corner, totals equal the direct sum
+
+Sign-off's figures: setup +22.9 ps at SS (host_clk), hold +7.3 ps at FF in
+both modes, clock-pin slew 24.7 ps, port registers within 30.0 ps of the mean
+arrival, power 119.7 mW and IR drop 1.70% (11.9 mV) on the worse rail (both
+estimates, the macros at their stated power), 99.1% of lines and 98.6% of
+branches covered, mutants 29 of 30 and 19 of 20 caught. Own checks: the
+clock report (core_clk 282.2 ps insertion and 70.6 ps skew at SS, host_clk
+285.0 and 46.4, scan_clk in shift 75.2 ps over both trees, the trees' means
+17.2 ps apart), hold buffers 1.03% installed (73.15 um2, 717 buffers) and at
+most 0.43% required (shift, FF), cell mix (SLVT 9.6%), DR-6 (89 gates) and
+the scan shift (8 chains, 8,235 flops). The figures agree with release-a's
+second pass to the last digit, as its database does: of sign-off's
+recorded figures only the RTL simulation time differs (3.96 s and 3.71 s),
+and its clock report, worst-path reports and routed picture are the same
+files.
+
+Against run edge-route (the previous release), setup fell from +80.5 to
++22.9 ps and core_clk's skew rose from 51.9 to 70.6 ps. The netlists differ
+by the 66 dead cells, so placement and the trees differ; neither change was
+made for timing, and both figures stay within their limits.
+
+Worst paths
+-----------
+
+The worst setup path at SS is a half-cycle path of host_clk into a
+falling-edge launch register beside the spine:
+
+.. code-block:: text
+
+   Startpoint: u_compactor.word_valid_q_reg
+               (rising edge-triggered flip-flop clocked by host_clk)
+   Endpoint: u_frame_buffer.gen_slice[0].write_launch_enable_q[1]_reg
+             (falling edge-triggered flip-flop clocked by host_clk)
+   Path Group: host_clk
+      ...
+        4   28.7575    0.0562    0.0683    0.6459 v place5168/Y (BUFx6f_ASAP7_75t_L)
+                       0.1272    0.0396    0.6855 v u_frame_buffer.gen_slice[0].write_launch_enable_q[1]_reg/D (SDFLx1_ASAP7_75t_L)
+                                           0.6855   data arrival time
+      ...
+                                -0.0600    0.7368   inter-clock uncertainty
+                                 0.0103    0.7470   clock reconvergence pessimism
+                                -0.0387    0.7084   library setup time
+                                           0.7084   data required time
+   -------------------------------------------------------------------------------------
+                                           0.7084   data required time
+                                          -0.6855   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0229   slack (MET)
+
+The worst hold path at FF runs from a read-ahead entry into a read-capture
+register:
+
+.. code-block:: text
+
+   Startpoint: u_read_ahead.gen_entry[0].word_q[155]_reg
+               (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: u_frame_buffer.gen_slice[2].read_capture_q[27]_reg
+             (rising edge-triggered flip-flop clocked by core_clk)
+   Path Group: core_clk
+      ...
+                                 0.0080    0.1988   clock uncertainty
+                                -0.0173    0.1815   clock reconvergence pessimism
+                                 0.0066    0.1881   library hold time
+                                           0.1881   data required time
+   -------------------------------------------------------------------------------------
+                                           0.1881   data required time
+                                          -0.1955   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0073   slack (MET)

@@ -152,3 +152,37 @@ overflow and DRC columns stay empty until a clock tree and routing exist.
      - 0 (before the ECO)
      -
      - ``fourth_route.rst``
+   * - release-a
+     - 05f9229 (clean clone); from the ECO stage again at 6756827, sign-off at 8f0ca76
+     - 40
+     - full ``make signoff``: SIGNOFF FAIL (rebuilt, electrical: 14 slew pins); second
+       pass SIGNOFF PASS
+     - +22.9 (sign-off, SS, second pass)
+     - 0
+     - +7.3 at FF (sign-off)
+     - 0
+     - 0
+     - 7,089.8
+     - ``fifth_route.rst``
+   * - release-b
+     - bd416d6 (clean clone)
+     - 40
+     - stopped at the tree stage once release-a's sign-off showed the slew misses
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``fifth_route.rst``
+   * - release-c
+     - 8f0ca76 (clean clone)
+     - 40
+     - full ``make signoff`` from a clean clone, SIGNOFF PASS, every own check passed
+     - +22.9 (sign-off, SS)
+     - 0
+     - +7.3 at FF (sign-off)
+     - 0
+     - 0
+     - 7,089.8
+     - ``fifth_route.rst``

@@ -13,59 +13,63 @@ superframe start flagged. A scan shift mode runs every flop from scan_clk.
 The pictures are the placed design (`make picture`, run place-w40), with host
 logic on the west, the macro spine in the middle and core logic and the gather
 network on the east, and the routed design (`make layout_picture`, run
-edge-route).
+release-c).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`. It
-is signed off by run edge-route (`runs/fourth_route.rst`), whose figures are
-below. The flow ran from a clean clone of commit f5da603 beside the locked
-files, and `signoff run` ran on that build at commit 6f9ab5b. Between the two
-commits the flow's inputs differ only in the form of two descriptor
-exceptions in `constraints/crossings.sdc`, which cover the same 61 paths in
-OpenSTA (sign-off matched only the new form), and the rest of the change is
-the refreshed hand-off copies and an empty `signoff/pending`. The verdict is
-SIGNOFF PASS, with 29 checks passed and frozen, antenna, levels, faults and
-record having nothing to judge. Every project check on that database passes.
+Release 1.0 is the commit tagged `release-1.0`. It is signed off by run
+release-c (`runs/fifth_route.rst`): `make signoff` from a clean clone of
+commit 8f0ca76 beside the locked files, whose figures are below. The verdict
+is SIGNOFF PASS, with 29 checks passed and frozen, antenna, levels, faults and
+record having nothing to judge, and every project check on that database
+passes. The hand-off copies in `handoff/` are the views of run release-a at
+the same flow inputs, and release-c rebuilt each of them unchanged
+(sign-off's rebuilt check), so the flow at this commit has given the same
+hand-off twice. Since commit 05f9229 synthesis gives the same netlist in every
+run, and the databases of two builds of one netlist were the same byte for
+byte up to the clock tree.
+
+The tag moved here from commit f89a73a, whose figures (run edge-route,
+`runs/fourth_route.rst`) came from a sign-off run again at a later commit on
+the same build, and whose flow a second clean run did not reproduce: its
+synthesis differed, and its ECO route stopped.
 
 What is not closed:
 
-- Reproduction. Run release-route, a clean `make signoff` at commit de034ff
-  (the flow of f5da603 with the new exception form), stopped in the ECO stage:
-  its incremental route left 132 violations after a scan-enable pin lost its
-  access point (DRT-1231), and the stage run again at commit d3f9d4e, which
-  routed the whole block again from its guides, left the same 132. Synthesis
-  of the two runs differed, so their databases differ from global placement
-  on. The flow at the release commit therefore has one clean run to GDS and
-  one that stops in the ECO stage.
 - Estimates. The macros have a typical timing view only, read at every
   corner with a 10% derate, and a stated power of 2 mW, so every timing
   figure on a path to or from a macro, the power and the IR drop are
   estimates.
+- Small clock margins. core_clk's skew is 70.6 ps and scan_clk's in shift
+  75.2 ps at SS, against 80; the first rests on one register alone on its
+  leaf buffer, 19 ps ahead of the next. The flow's own stage report, which
+  compares late latencies alone with every corner loaded, reads 77.5 and
+  82.9 ps on the same database. Run edge-route's netlist, 66 cells larger,
+  gave 51.9 ps for both.
 
-The figures below are from run edge-route unless the source says otherwise.
+The figures below are from run release-c unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 16 symbols per core cycle | 16.0 | sign-off bench |
-| Cells | about 48,000 | 49,781 at synthesis (window 40), 53,309 routed | sign-off size, own cell-mix check |
+| Cells | about 48,000 | 49,715 at synthesis (window 40), 53,182 routed | sign-off size, own cell-mix check |
 | Utilization at synthesis | 52% | 52.3% of the held outline (59.2% after routing) | flow, own cell-mix check |
 | Outline | 4:1 strip, long edges west and east | core 66.474 x 265.950 um, die 70.794 x 270.270 um, die_area_um2 = 19,133.5 | sign-off goals |
-| Setup, core_clk and host_clk at SS | no negative slack | +80.5 ps | sign-off slack |
+| Setup, core_clk and host_clk at SS | no negative slack | +22.9 ps (host_clk, half-cycle path into a falling-edge launch register) | sign-off slack |
 | Hold, both modes, SS/TT/FF | no negative slack | +7.3 ps (worst corner, FF) | sign-off slack |
-| Hold buffers | under 8% of cell area, both modes, SS/TT/FF | 1.25% installed (88.8 um2, 50.9 of it on scan chains, 870 buffers); required at most 0.18% in func and 0.46% in shift (FF) | `make hold-buffers` |
-| Clock insertion, skew | 350 ps, 80 ps per domain, macro pins included | core 282.5 / 51.9 ps, host 274.5 / 43.6 ps at SS; scan_clk in shift 51.9 ps over both trees | own clock report |
-| Clock-pin slew at TT | 60 ps | 24.1 ps | sign-off clocks |
-| Port registers' clock | within 50 ps of the mean arrival | 29.3 ps | sign-off clocks |
+| Hold buffers | under 8% of cell area, both modes, SS/TT/FF | 1.03% installed (73.15 um2, 37.15 of it on scan chains, 717 buffers); required at most 0.08% in func and 0.43% in shift (FF) | `make hold-buffers` |
+| Clock insertion, skew | 350 ps, 80 ps per domain, macro pins included | core 282.2 / 70.6 ps, host 285.0 / 46.4 ps at SS; scan_clk in shift 75.2 ps over both trees | own clock report |
+| Clock-pin slew at TT | 60 ps | 24.7 ps | sign-off clocks |
+| Port registers' clock | within 50 ps of the mean arrival | 30.0 ps | sign-off clocks |
 | Slew, capacitance | Liberty's limits (320 ps slew) | pass | sign-off electrical |
-| SLVT share | at most 35% | 9.5% | own cell-mix check |
+| SLVT share | at most 35% | 9.6% | own cell-mix check |
 | Static IR drop | 2% per rail, 2 mW a macro | 1.70% (11.9 mV) on the worse rail (estimate: macro power from the stated 2 mW) | sign-off ir |
-| Power | | 119.4 mW at TT on test=workload (estimate: macros at their stated power) | sign-off power |
+| Power | | 119.7 mW at TT on test=workload (estimate: macros at their stated power) | sign-off power |
 | Routing | no marker, no open or short | pass | sign-off routing |
 | DRC, LVS | no class of error beyond a stock block's | pass | sign-off decks |
 | Gate-level simulation | every run on both netlists | pass | sign-off gatesim |
 | Scan shift | every chain | 8 chains, 8,235 flops shift at their length | own scan-shift check |
-| DR-6 | scan_clk reaches every register through its clock gate | 96 gates pass | own DR-6 check |
+| DR-6 | scan_clk reaches every register through its clock gate | 89 gates pass | own DR-6 check |
 | Four-state check | no control output unknown after reset | pass on the RTL | `make xprop`, in CI |
 | Equivalence, RTL match, crossings, structure | pass | pass | sign-off logic |
 | Coverage | 90% lines and branches | 99.1% lines, 98.6% branches | sign-off coverage; in CI |
@@ -167,7 +171,7 @@ link to a folder outside the checkout.
 
 ## Known weaknesses
 
-- The mutant draws of commits ad86404 and 955a233 and of run edge-route left two survivors that do not show at
+- The mutant draws of commits ad86404 and 955a233 and of runs edge-route and release-c left two survivors that do not show at
   the ports: a read enable stuck high on one macro, which changes only power,
   and a head-word look-ahead stuck at "not available", which halves the read
   rate for one cycle after each read and is hidden by the four-word
@@ -216,6 +220,12 @@ link to a folder outside the checkout.
   incremental route can stop on pins without access points (DRT-1231); it
   then lists those nets and routes again in a new session, which destroys
   their wires first, four times at most, and fails after that
+  (`runs/fifth_route.rst`).
+- The ECO stage buffers a net that misses the slew limit on its extraction
+  along a Steiner tree with the estimated wire RC scaled by 3, a factor set
+  from one detoured net of run release-a (35.6 fF routed against about 15
+  estimated, 370 ps of slew against 121). A net detoured further than that
+  could be left over the limit; sign-off's electrical check would then fail
   (`runs/fifth_route.rst`).
 - Sign-off's exceptions check found no path for the descriptor exceptions in
   the form `-from [get_clocks host_clk] -through <entry outputs> -to <capture
