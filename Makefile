@@ -5,3 +5,5 @@ include flow/flow.mk
 -include flow/backend.mk
 -include tests/tests.mk
 -include scripts/checks.mk
+-include eco/sources.mk
+-include eco/eco.mk

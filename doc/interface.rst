@@ -402,8 +402,11 @@ state is 15 bits, ``s[14:0]``. Each step computes ``b = s[14] ^ s[13]``, shifts
 ``s`` left by one with ``b`` entering at ``s[0]``, and emits ``b``. The state is
 loaded with the pilot seed at the start of each superframe. Pilot j of the
 superframe (j = 0 at position 0) takes emitted bits 4j to 4j+3 as the sign
-bits of XI, XQ, YI and YQ, in that order. Tail positions take no bits, so a
+bits of YI, YQ, XI and XQ, in that order. Tail positions take no bits, so a
 superframe uses exactly ``4 ceil(T/P)`` bits.
+
+This order holds from release 1.1. Release 1.0 gave the same four bits to XI,
+XQ, YI and YQ.
 
 Egress and superframe timing
 ============================

@@ -36,6 +36,8 @@ step xprop_selftest bash -c '! scripts/xprop.sh tests/cases/xprop/psf_egress.sv'
 
 # SIGN-OFF ON THE SOURCES
 step signoff_function signoff run signoff/ps_framer.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
+step eco_sources make eco-sources
+step signoff_eco_function signoff run signoff/ps_framer_eco.toml --only lock,design,bench --out build/ci/signoff_eco_function
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow_place make place

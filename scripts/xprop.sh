@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Usage: scripts/xprop.sh [REPLACEMENT.sv ...]
+# Usage: [XPROP_OUT=DIR] scripts/xprop.sh [REPLACEMENT.sv ...]
 # A replacement file stands in for the RTL file of the same name.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/xprop
+out=${XPROP_OUT:-build/xprop}
 mkdir -p "$out"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
