@@ -123,15 +123,6 @@ handoff: $(HANDOFF_SOURCES)
 	done
 
 # SIGN-OFF
-# Every part runs whatever came before it, and the verdicts are summed up at the end. The
-# hold-buffer report is built ahead of signoff, whose rebuilt check compares it.
+# Release 1.0 and the ECO of release 1.1, each signed off with the project's own checks.
 signoff:
-	@flow=0; judged=0; own=0; \
-	$(MAKE) gds views layout_picture || flow=1; \
-	$(MAKE) hold-buffers || own=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record || judged=1; \
-	$(MAKE) -k own-checks || own=1; \
-	echo "flow to GDS and views: $$([ $$flow = 0 ] && echo passed || echo FAILED)"; \
-	echo "signoff run: $$([ $$judged = 0 ] && echo passed || echo FAILED), report in $(SIGNOFF_OUT)"; \
-	echo "own checks: $$([ $$own = 0 ] && echo passed || echo FAILED)"; \
-	exit $$((flow + judged + own))
+	MAKE="$(MAKE)" SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/signoff_release.sh

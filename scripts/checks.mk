@@ -1,6 +1,6 @@
 OPENROAD ?= openroad -no_init -no_splash -exit
 FLOW_DIR ?= build/flow
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 CHECKS_SELFTEST := $(CHECKS_DIR)/selftest
 
 # The routed database, the netlist written from it where the flow gives one, and the chain report.
@@ -29,16 +29,16 @@ $(HOLD_REPORT): $(CHECKS_ODB) $(CHECKS_SPEF) scripts/hold_buffers.tcl scripts/ch
 	$(CHECKS_ENV) CHECK_OUT=$(CHECKS_DIR) CHECK_REPORT=$@ $(OPENROAD) scripts/hold_buffers.tcl
 
 clock-report:
-	$(CHECKS_ENV) $(OPENROAD) scripts/clock_report.tcl
+	$(CHECKS_ENV) CHECK_OUT=$(CHECKS_DIR) $(OPENROAD) scripts/clock_report.tcl
 
 cell-mix:
-	CHECK_ODB=$(CHECKS_ODB) $(OPENROAD) scripts/cell_mix.tcl
+	CHECK_ODB=$(CHECKS_ODB) CHECK_OUT=$(CHECKS_DIR) $(OPENROAD) scripts/cell_mix.tcl
 
 dr6-check:
-	CHECK_ODB=$(CHECKS_ODB) $(OPENROAD) scripts/dr6_check.tcl
+	CHECK_ODB=$(CHECKS_ODB) CHECK_OUT=$(CHECKS_DIR) $(OPENROAD) scripts/dr6_check.tcl
 
 scan-shift:
-	scripts/scan_shift.sh $(SCAN_SOURCE) $(SCAN_CHAINS)
+	scripts/scan_shift.sh $(SCAN_SOURCE) $(SCAN_CHAINS) $(CHECKS_DIR)/scan_shift
 
 # SELF-TESTS
 # Each runs its check on a bad input and passes only when the check fails there with the line
