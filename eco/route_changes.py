@@ -20,7 +20,8 @@ def routed_nets(path):
     return nets
 
 
-# Shapes by layer: wires and patches on metal layers, vias on their cut layer, as the DEF gives them.
+# Shapes by layer as the DEF gives them: wires and patches on their metal layer, and each via on
+# its cut layer and on the two metal layers of its enclosures.
 def shapes(statement):
     found = {}
     for line in statement.splitlines():
@@ -34,7 +35,8 @@ def shapes(statement):
             found.setdefault(layer, set()).add(rest)
         via = re.search(r"\)\s+(\w*VIA(\d)(\d)\w*)", rest)
         if via:
-            found.setdefault("V" + via.group(2), set()).add(points[-1] + " " + via.group(1))
+            for via_layer in ("V" + via.group(2), "M" + via.group(2), "M" + via.group(3)):
+                found.setdefault(via_layer, set()).add(points[-1] + " " + via.group(1))
     return found
 
 
