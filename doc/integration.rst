@@ -8,12 +8,16 @@ on its east edge. It takes 256-bit AXI4-Stream beats on host_clk and sends 16
 symbols every core_clk cycle. The behaviour at the ports is specified in
 ``interface.rst``, and the floorplan and budgets are derived in ``plan.rst``.
 
-The block is signed off (see `Sign-off`_). Figures below name the run that
-produced them. Run release-c is the full ``make signoff`` of commit 8f0ca76
+Release 1.1 changes the pilot sign order by a metal-only ECO on release
+1.0's routed database (see `Release 1.1`_), and its ports and the content of
+its views are those of release 1.0. The block is signed off (see `Sign-off`_). Figures
+below name the run that produced them. Run release-c is the full ``make signoff`` of commit 8f0ca76
 from a clean clone beside the locked files, which gave SIGNOFF PASS;
 ``runs/fifth_route.rst`` is its record. The hand-off files in ``handoff/``
 are the views of run release-a at the same flow, and release-c rebuilt them
-unchanged (sign-off's rebuilt check).
+unchanged (sign-off's rebuilt check). Run release-d rebuilt release 1.0 from
+a clean clone of commit f061296 and gave the same sign-off figures, so the
+tables of release-c below hold for both releases.
 
 Hand-off files
 ==============
@@ -42,6 +46,10 @@ Hand-off files
      - ``build/flow/views/``
      - Routed layout, final netlist, parasitics (one extraction serves every
        corner, since the kit has one rule set)
+
+Release 1.1's copies of the first four rows are in ``handoff/release_1.1/``
+and its other views in ``build/eco/flow/views/``, built by ``make eco-views``
+and ``make eco-handoff``.
 
 ``make views`` builds every view from the final database and ``make handoff``
 refreshes ``handoff/`` from the build. Each committed file begins with a
@@ -654,8 +662,42 @@ buffers are required only in shift. FF sets the largest required area of every
 cause in both modes (the crossing buffers in shift need as much at TT),
 30.52 um2 (0.43%) in shift, about two fifths of what is installed.
 
+Release 1.1
+===========
+
+Release 1.1 gives pilot j the emitted PRBS bits 4j to 4j+3 as the signs of
+YI, YQ, XI and XQ, in that order (``interface.rst``, Pilot PRBS); release
+1.0 gave them to XI, XQ, YI and YQ. Nothing else at the ports changes.
+
+The change is a metal-only ECO on release 1.0's final routed database
+(``runs/pilot_order_eco.rst``). The D pins of the eight sign registers
+``u_pilot_prbs.signs_q`` take the emitted bits of the new order, and the
+eight nets that carry them were routed again:
+
+- No cell was added, removed, moved or resized, and the base layers, pins,
+  outline and clock tree are release 1.0's (sign-off's frozen check).
+- The changed masks are M1, V1, M2, V2, M3, V3 and M4. The vias onto the
+  cells' pins change M1, and the old wires of two of the nets ran on M4. V4
+  to M7 are unchanged.
+- The Liberty, LEF and SDC views are release 1.0's but for the line that
+  names the database, and so is the hold-buffer report.
+
+Run release-d, ``make signoff`` from a clean clone of commit f061296,
+rebuilt release 1.0, made the ECO on it and gave SIGNOFF PASS for both
+configurations, with every project check passing on both databases. Setup is
++22.9 ps at SS and hold +7.3 ps at FF in both modes, as in release 1.0. The
+worst setup slack at a sign register's D pin went from 785.1 to 780.4 ps at
+SS and the worst hold slack from 39.8 to 40.2 ps at FF (stage reports, flow
+constraints). The block has no spare cells, so a later change that needs a
+gate cannot be metal-only.
+
 Sign-off
 ========
+
+Run release-d, ``make signoff`` from a clean clone of commit f061296, signed
+off release 1.0 again (SIGNOFF PASS, 29 passed) and release 1.1's ECO
+(SIGNOFF PASS, 30 passed), and every project check passed on both databases.
+Its figures equal release-c's, described below.
 
 Run release-c, ``make signoff`` from a clean clone of commit 8f0ca76 beside
 the locked files, ended SIGNOFF PASS with 29 checks passed, and every project

@@ -186,3 +186,25 @@ overflow and DRC columns stay empty until a clock tree and routing exist.
      - 0
      - 7,089.8
      - ``fifth_route.rst``
+   * - pilot-eco
+     - 0808529, f061296 (on release-c's database)
+     - 40
+     - release 1.1 ECO to GDS and views; sign-off failed frozen, rebuilt and record on its configuration, which f061296 corrects
+     - +22.9 (sign-off, SS)
+     - 0
+     - +7.3 at FF (sign-off)
+     - 0
+     - 0
+     - 7,089.8
+     - ``pilot_order_eco.rst``
+   * - release-d
+     - f061296 (clean clone)
+     - 40
+     - full ``make signoff`` of release 1.0 and the release 1.1 ECO, SIGNOFF PASS for both, every own check passed on both
+     - +22.9 (sign-off, SS)
+     - 0
+     - +7.3 at FF (sign-off)
+     - 0
+     - 0
+     - 7,089.8
+     - ``pilot_order_eco.rst``

@@ -13,3 +13,17 @@ ps_framer,setup_slack_ns,0.022855
 ps_framer,synth_cells,49715
 ps_framer,timed_endpoints,35466
 ps_framer,wire_length_um,465797
+ps_framer_eco,bench_tx_symbols_per_cycle,16
+ps_framer_eco,cell_area_um2,7089.77
+ps_framer_eco,core_area_um2,17678.8
+ps_framer_eco,die_area_um2,19133.5
+ps_framer_eco,excepted_endpoints,992
+ps_framer_eco,exceptions,12
+ps_framer_eco,hold_slack_ns,0.007344
+ps_framer_eco,max_delays_ns,11
+ps_framer_eco,period_ns,1
+ps_framer_eco,power_mw,119.683
+ps_framer_eco,setup_slack_ns,0.022855
+ps_framer_eco,synth_cells,49715
+ps_framer_eco,timed_endpoints,35466
+ps_framer_eco,wire_length_um,465799

@@ -8,33 +8,58 @@ of twelve 128x64 register-file macros, and sends 16 symbols every core_clk
 cycle (1.0 GHz) to the transmit filter, with QPSK pilots from a PRBS and the
 superframe start flagged. A scan shift mode runs every flop from scan_clk.
 
-<img src="doc/images/placed.png" alt="Placed design" width="120"> <img src="doc/images/routed.png" alt="Routed design" width="120">
+<img src="doc/images/layout.png" alt="Placement of release 1.1's final database by unit, with the macro spine and the port pins" width="700">
 
-The pictures are the placed design (`make picture`, run place-w40), with host
-logic on the west, the macro spine in the middle and core logic and the gather
-network on the east, and the routed design (`make layout_picture`, run
-release-c).
+The picture is release 1.1's final database (`make eco-picture`, run
+release-d), turned so that north is on the right: the twelve macros form the
+spine, each unit's registers have their own colour, and the port pins stand
+on their sides of the die.
+
+## Release 1.1
+
+Release 1.1 gives pilot j the emitted PRBS bits 4j to 4j+3 as the signs of
+YI, YQ, XI and XQ (release 1.0: XI, XQ, YI, YQ). It is a metal-only ECO on
+release 1.0's final routed database (`runs/pilot_order_eco.rst`): the eight
+`u_pilot_prbs.signs_q` flops take their D pins from the emitted bits of the
+new order, with no cell added, removed, moved or resized. The router changed
+those 8 nets alone, on the masks M1, V1, M2, V2, M3, V3 and M4. The RTL, model
+and bench changes are the patches in `eco/`, which make applies to a copy of
+the locked sources in `build/eco/src`.
+
+Release 1.1 is the flow, patches and configurations of commit f061296, which
+run release-d built from a clean clone beside the locked files in one `make
+signoff`, and the commit that adds `runs/pilot_order_eco.rst` records it. That run rebuilt release 1.0,
+signed it off again (SIGNOFF PASS, 29 passed), made the ECO on its final
+database and signed that off: SIGNOFF PASS for `ps_framer_eco`, 30 checks
+passed, with antenna, levels, faults and record having nothing to judge.
+Every own check passed on both databases. The ECO's own goals are met: 0
+cells added, removed, resized or moved, and 8 nets rerouted against a bound
+of 8 (the 8 nets of the change, with no other net moved by the router). The
+patched bench fails its pilot runs on release 1.0's RTL (6,344 and 8,196
+errors) and passes on the patched RTL and both netlists. Every figure in the
+table below is the same for both releases.
+
+The views of the ECO database are in `handoff/release_1.1/`, named in the
+`[[rebuilt]]` tables of `signoff/ps_framer_eco.toml`.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`. It is signed off by run
-release-c (`runs/fifth_route.rst`): `make signoff` from a clean clone of
-commit 8f0ca76 beside the locked files, whose figures are below. The verdict
-is SIGNOFF PASS, with 29 checks passed and frozen, antenna, levels, faults and
-record having nothing to judge, and every project check on that database
-passes. The hand-off copies in `handoff/` are the views of run release-a at
-the same flow inputs, and release-c rebuilt each of them unchanged
-(sign-off's rebuilt check), so the flow at this commit has given the same
-hand-off twice. Since commit 05f9229 synthesis gives the same netlist in every
-run, and the databases of two builds of one netlist were the same byte for
-byte up to the clock tree.
+Release 1.0 is the flow and sources of commit 8f0ca76, which run release-c
+(`runs/fifth_route.rst`) built and signed off from a clean clone beside the
+locked files, and commit d99e159 records it. The verdict was SIGNOFF PASS,
+with 29 checks passed and frozen, antenna, levels, faults and record having
+nothing to judge, and every project check on that database passed. The
+hand-off copies in `handoff/` are the views of run release-a at the same flow
+inputs, and release-c rebuilt each of them unchanged. The locked `rtl/`,
+`model/` and `tb/` are release 1.0's, and the flow's stage scripts, settings
+and constraints are unchanged since (only the `signoff` target of
+`flow/backend.mk` now runs both releases). Run release-d rebuilt release 1.0
+with release-c's synthesis netlist, final DEF, final netlist and SPEF, byte
+for byte but for the SPEF's date line; its `.odb` files differ from the
+global-route stage on in content that the DEF and the route guides do not
+carry (`runs/pilot_order_eco.rst`).
 
-The tag moved here from commit f89a73a, whose figures (run edge-route,
-`runs/fourth_route.rst`) came from a sign-off run again at a later commit on
-the same build, and whose flow a second clean run did not reproduce: its
-synthesis differed, and its ECO route stopped.
-
-What is not closed:
+What is not closed, in both releases:
 
 - Estimates. The macros have a typical timing view only, read at every
   corner with a 10% derate, and a stated power of 2 mW, so every timing
@@ -47,7 +72,8 @@ What is not closed:
   82.9 ps on the same database. Run edge-route's netlist, 66 cells larger,
   gave 51.9 ps for both.
 
-The figures below are from run release-c unless the source says otherwise.
+The figures below are from run release-d, for both releases, unless the
+source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -74,6 +100,8 @@ The figures below are from run release-c unless the source says otherwise.
 | Equivalence, RTL match, crossings, structure | pass | pass | sign-off logic |
 | Coverage | 90% lines and branches | 99.1% lines, 98.6% branches | sign-off coverage; in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 caught (one of each survives, listed under weaknesses) | sign-off mutants (its own draw) |
+| Release 1.1 ECO | metal-only: no cell added, removed, resized or moved; rerouted nets bounded | 0, 0, 0, 0 cells; 8 nets rerouted (bound 8); masks M1 to M4 and V1 to V3 changed, V4 to M7 held | sign-off frozen and goals of `ps_framer_eco` |
+| Pilot order | YI, YQ, XI, XQ from release 1.1 | pilot runs pass on the patched RTL and both netlists, fail on release 1.0's RTL | sign-off bench and gatesim, `make eco-bench-release` |
 
 The locked limits plan 96,000 cells, where the requirements plan about 48,000.
 The sign-off size check only allows up to 1.5 times the planned count, so the
@@ -111,7 +139,9 @@ The flow uses the tools installed on the machine, each in place: Yosys (with
 its built-in `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog and
 KLayout, with the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The
 project's sign-off is the machine's `signoff` command, configured in
-`signoff/ps_framer.toml` with the locked limits `signoff/ps_framer.limits.toml`.
+`signoff/ps_framer.toml` (release 1.0) and `signoff/ps_framer_eco.toml`
+(release 1.1), which both include the locked limits
+`signoff/ps_framer.limits.toml`.
 Only SIGNOFF PASS is signed off.
 
 ## Test
@@ -124,7 +154,9 @@ This runs the three unit benches (`tests/unit/`), the top-level bench's reset
 runs with synchronizers that resolve a cycle late at random (`make
 bench-sync`), the four-state check of the control outputs after reset and its
 bad input, `signoff run --only
-lock,design,bench,coverage,mutants`, the flow through global placement,
+lock,design,bench,coverage,mutants` of release 1.0, the patched copy of
+release 1.1 with `signoff run --only lock,design,bench` of its configuration,
+the flow through global placement,
 signoff's early run on the placed database, and the floorplan check with its
 self-test. It ends with a passed and failed count and takes about 25 minutes.
 
@@ -135,19 +167,24 @@ self-test. It ends with a passed and failed count and takes about 25 minutes.
 | `make synth` | Yosys synthesis, cell count by unit in `build/flow/reports/` |
 | `make floorplan`, `pdn`, `scan` | strip outline and macro spine, power grid, scan flops |
 | `make place`, `detail_place` | global placement with chain stitching, detailed placement |
-| `make picture` | the layout picture |
+| `make picture` | release 1.0's placement picture (the README's picture is `make eco-picture`) |
 | `make early` | signoff's early run on the placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan, layers |
 | `make eco` | the ECO stage: extraction of the detailed-route database, then slew, hold and setup repair on it with an incremental global route, and its detailed route in sessions of its own; fill reads its database |
 | `make cts`, `route`, `final`, `gds`, `views` | clock tree, routing, fill and final database, GDS, hand-off views in `build/flow/views/` |
 | `make handoff` | refreshes the committed text views and hold-buffer report in `handoff/` from the build |
-| `make signoff` | the flow to GDS, the sign-off command (recording `runs/signoff.csv`) and the project's own checks |
+| `make signoff` | release 1.0 to GDS, then the ECO on it, both sign-off configurations (recording `runs/signoff.csv`) and the project's own checks on both (`scripts/signoff_release.sh`) |
 | `make checks` | hold buffers by cause (`build/flow/reports/hold_buffers.txt`), clock report, cell mix, DR-6, scan shift simulation |
 | `make checks-selftest` | each of those checks on its bad inputs from `tests/cases/`, which it must fail |
 | `make bench-local` | the top-level bench on Verilator, every run |
 | `make bench-sync` | the top-level reset runs with `sim/psf_sync_bit_random.sv`, eight seeds each |
 | `make rtl-faults` | plants each fault of `tests/cases/rtl_faults/` in a copy of the RTL and runs the benches it names |
 | `make xprop` | the four-state check |
+| `make eco-sources`, `eco-synth` | the locked sources copied to `build/eco/src` and patched from `eco/`, and their synthesis with the flow's script, compared with release 1.0's netlist |
+| `make eco-bench`, `eco-bench-release` | the patched bench on the patched RTL, and its pilot runs on both RTLs (they must fail on release 1.0's) |
+| `make eco-layout`, `eco-gds`, `eco-views` | the ECO on release 1.0's final database (`eco/1_reconnect.tcl`, `2_route.tcl`, `3_final.tcl`), the changed nets and layers, GDS and views in `build/eco/flow/` |
+| `make eco-handoff`, `eco-picture` | refreshes `handoff/release_1.1/`; the layout picture |
+| `make eco-own-checks` | the project's own checks on the ECO database and the patched sources |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
 link to a folder outside the checkout.
@@ -164,14 +201,22 @@ link to a folder outside the checkout.
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | the stage scripts and settings |
 | `scripts/` | the project's own checks and the CI test command |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configurations of release 1.0 (`ps_framer.toml`) and of the ECO (`ps_framer_eco.toml`), their shared part, locked limits, pending items |
 | `doc/` | plan, interface, integration notes, design review |
-| `handoff/` | the LEF abstract, Liberty models, SDC of each mode and hold-buffer report, generated by make |
+| `handoff/` | release 1.0's LEF abstract, Liberty models, SDC of each mode and hold-buffer report, generated by make; release 1.1's in `handoff/release_1.1/` |
+| `eco/` | release 1.1's patches, the patched design's `design.json` and the ECO stage scripts |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Known weaknesses
 
-- The mutant draws of commits ad86404 and 955a233 and of runs edge-route and release-c left two survivors that do not show at
+- The block has no spare cells, so a later change that needs a gate cannot
+  be metal-only.
+- Release 1.1's bench takes its expected pilots from the patched model, so
+  the two share the new order; the model's own check holds it apart from the
+  bench.
+
+- The mutant draws of commits ad86404 and 955a233 and of runs edge-route,
+  release-c and release-d (both configurations) left two survivors that do not show at
   the ports: a read enable stuck high on one macro, which changes only power,
   and a head-word look-ahead stuck at "not available", which halves the read
   rate for one cycle after each read and is hidden by the four-word
