@@ -187,7 +187,7 @@ overflow and DRC columns stay empty until a clock tree and routing exist.
      - 7,089.8
      - ``fifth_route.rst``
    * - pilot-eco
-     - 0808529, f061296 (on release-c's database)
+     - c87a177 to f061296 (on release-c's database)
      - 40
      - release 1.1 ECO to GDS and views; sign-off failed frozen, rebuilt and record on its configuration, which f061296 corrects
      - +22.9 (sign-off, SS)

@@ -140,13 +140,15 @@ Figures
 Run pilot-eco is the ECO stages through make (commit 0808529) on a copy of
 run release-c's build, whose release 1.0 database is that of the release.
 Two runs of the stages gave the same databases byte for byte. Its sign-off
-run (``signoff run signoff/ps_framer_eco.toml``, commit 0808529's
+run (``signoff run signoff/ps_framer_eco.toml``, commit c87a177's
 configuration) passed 28 checks and failed frozen, rebuilt and record: the
 configuration listed the changed layers under ``layers``, where the check
 holds the layers it is given, its rebuilt paths named a folder that the
 stages do not write, and the ECO had no row in ``runs/signoff.csv`` yet.
-Commit f061296 lists V4 to M7 and corrects the paths; frozen and rebuilt then
-passed on the same database.
+A first correction that held M1 as well failed on the M1 enclosures of the
+new vias onto the cells' pins (``fail layer/M1: 7 changes``). Commit f061296
+holds V4 to M7 and corrects the paths; frozen and rebuilt then passed on the
+same database.
 
 .. list-table::
    :header-rows: 1
